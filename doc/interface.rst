@@ -110,7 +110,8 @@ of the line that contains the beat's address. Byte k of a line (address line_bas
   burst that crosses a 4 KB boundary (illegal in AXI4) is served as if it were legal.
 * WRAP: 2, 4, 8 or 16 beats. The addresses wrap within a block of (beats x size) bytes aligned to that size. An
   unaligned start address is taken as aligned down to the size.
-* FIXED: every beat returns the word of ``axi_araddr``.
+* FIXED: every beat returns the word of ``axi_araddr``. A FIXED burst of more than 16 beats (illegal in AXI4)
+  is served as if it were legal.
 * Narrow sizes (1, 2 or 4 bytes) give several beats from one word, and each returns the whole word.
 
 A request that this block does not support is answered with ARLEN+1 beats of SLVERR and zero data. These are

@@ -268,12 +268,31 @@ class RBeat:
     rlast: bool
 
 
-def beat_addresses(araddr, arlen, arsize, arburst):
+def check_fields(arid, araddr, arlen, arsize, arburst):
+    if not 0 <= arid <= 255:
+        raise IllegalRequest("ARID is 8 bits")
     if not 0 <= araddr <= ADDRESS_MASK:
         raise IllegalRequest("ARADDR is 24 bits")
     if not 0 <= arlen <= 255:
         raise IllegalRequest("ARLEN is 8 bits")
-    if not 0 <= arsize <= 3:
+    if not 0 <= arsize <= 7:
+        raise IllegalRequest("ARSIZE is 3 bits")
+    if not 0 <= arburst <= 3:
+        raise IllegalRequest("ARBURST is 2 bits")
+
+
+def unsupported(arlen, arsize, arburst):
+    return arsize > 3 or arburst == 3 or (arburst == WRAP and arlen + 1 not in (2, 4, 8, 16))
+
+
+def beat_addresses(araddr, arlen, arsize, arburst, strict=True):
+    """Beat addresses of a burst by the AXI4 rules.
+
+    With strict=False, a 4 KB crossing, an unaligned WRAP start and a long
+    FIXED burst are handled as the block handles them instead of raising.
+    """
+    check_fields(0, araddr, arlen, arsize, arburst)
+    if arsize > 3:
         raise IllegalRequest("ARSIZE above 3 is wider than the 64-bit data bus")
 
     size_bytes = 1 << arsize
@@ -281,25 +300,26 @@ def beat_addresses(araddr, arlen, arsize, arburst):
     aligned = araddr & ~(size_bytes - 1)
 
     if arburst == FIXED:
-        if length > 16:
+        if strict and length > 16:
             raise IllegalRequest("FIXED bursts are 1 to 16 beats")
         return [araddr] * length
 
     if arburst == INCR:
         last_byte = aligned + length * size_bytes - 1
-        if (araddr >> 12) != (last_byte >> 12):
+        if strict and (araddr >> 12) != (last_byte >> 12):
             raise IllegalRequest("INCR burst crosses a 4 KB boundary")
-        return [araddr] + [aligned + n * size_bytes for n in range(1, length)]
+        addresses = [araddr] + [aligned + n * size_bytes for n in range(1, length)]
+        return [address & ADDRESS_MASK for address in addresses]
 
     if arburst == WRAP:
         if length not in (2, 4, 8, 16):
             raise IllegalRequest("WRAP bursts are 2, 4, 8 or 16 beats")
-        if araddr != aligned:
+        if strict and araddr != aligned:
             raise IllegalRequest("WRAP start address must be aligned to the beat size")
         window = length * size_bytes
-        boundary = araddr & ~(window - 1)
+        boundary = aligned & ~(window - 1)
         addresses = []
-        address = araddr
+        address = aligned
         for _ in range(length):
             addresses.append(address)
             address += size_bytes
@@ -311,26 +331,29 @@ def beat_addresses(araddr, arlen, arsize, arburst):
 
 
 def read_burst(flash, key1, key2, arid, araddr, arlen, arsize, arburst,
-               errors=None, disabled=False):
+               errors=None, disabled=False, strict=True):
     """Return the R beats of one AR request.
 
     flash maps a line number to its 32 ciphertext bytes. errors maps a line
     number to the error flags of its four flash beats (bit i for beat i).
     key1 and key2 are the four APB words of KEY1 and KEY2, or the key bytes.
+    strict=True raises IllegalRequest on a request that AXI4 forbids or the
+    block does not support. strict=False answers it as the block does: an
+    unsupported request (ARSIZE above 3, ARBURST 3, a WRAP length other than
+    2, 4, 8 or 16) gets ARLEN+1 SLVERR beats, and the rest are served.
     """
-    if not 0 <= arid <= 255:
-        raise IllegalRequest("ARID is 8 bits")
-    addresses = beat_addresses(araddr, arlen, arsize, arburst)
+    check_fields(arid, araddr, arlen, arsize, arburst)
+    refused = not strict and unsupported(arlen, arsize, arburst)
+    if not refused:
+        addresses = beat_addresses(araddr, arlen, arsize, arburst, strict)
+    if disabled or refused:
+        return [RBeat(arid, 0, SLVERR, n == arlen) for n in range(arlen + 1)]
     errors = errors or {}
 
     beats = []
     plaintext = {}
     for n, address in enumerate(addresses):
-        last = n == len(addresses) - 1
-        if disabled:
-            beats.append(RBeat(arid, 0, SLVERR, last))
-            continue
-
+        last = n == arlen
         line = address >> 5
         word = (address >> 3) & 3
         block = word >> 1
