@@ -7,9 +7,9 @@ THREADS ?= 8
 
 all: signoff
 
-include flow/flow.mk
-include tb/tb.mk
-include model/model.mk
+-include flow/flow.mk
+-include tb/tb.mk
+-include model/model.mk
 
 # Checks that run on every landing
 ci: test-model
