@@ -1,0 +1,534 @@
+// AXI4 read slave: AR queue, burst splitter and R beat sequencer.
+// Bursts are cut in AR order into segments (the beats of a burst inside one line). Each segment is looked
+// up in cache_ctrl and then waits in a queue of four until R has sent it. We serve the oldest segment beat
+// by beat from the lookup's own word, the cache read port, the fill buffer entry or the engine output
+// register, and start a beat only when the skid behind the R register has room for it and for every cache
+// read still in flight.
+module axi_read (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // AXI read address
+  input  logic [7:0]   axi_arid,
+  input  logic [23:0]  axi_araddr,
+  input  logic [7:0]   axi_arlen,
+  input  logic [2:0]   axi_arsize,
+  input  logic [1:0]   axi_arburst,
+  input  logic         axi_arvalid,
+  output logic         axi_arready,
+
+  // AXI read data
+  output logic [7:0]   axi_rid,
+  output logic [63:0]  axi_rdata,
+  output logic [1:0]   axi_rresp,
+  output logic         axi_rlast,
+  output logic         axi_rvalid,
+  input  logic         axi_rready,
+
+  // Lookup request, valid/ready, fields from flops; tags and first word are read at the handshake edge
+  output logic         lookup_valid,
+  input  logic         lookup_ready,
+  output logic [18:0]  lookup_line,
+  output logic [1:0]   lookup_word,
+
+  // Lookup result, one per accepted lookup in order, no ready; a STALL is retried inside cache_ctrl
+  // and gives no result. Kinds are HIT 0, ENTRY 1 and ERROR 2, and result_word is the hit way's
+  // first-beat word when result_word_valid is set
+  input  logic         result_valid,
+  input  logic [1:0]   result_kind,
+  input  logic         result_way,
+  input  logic [1:0]   result_entry,
+  input  logic         result_word_valid,
+  input  logic [63:0]  result_word,
+
+  // Cache beat read, valid/ready with ready independent of valid; data in the second cycle after the
+  // request cycle (handshake at edge E, registered here at edge E+2)
+  output logic         beat_read_valid,
+  input  logic         beat_read_ready,
+  output logic [7:0]   beat_read_set,
+  output logic         beat_read_way,
+  output logic [1:0]   beat_read_word,
+  input  logic [63:0]  beat_read_data,
+
+  // Pin release, one pulse from a flop per HIT segment in lookup order, after its last read is accepted
+  output logic         pin_release,
+  output logic [7:0]   pin_release_set,
+  output logic         pin_release_way,
+
+  // Fill buffer blocks, index {entry, block}; done means plaintext stored or error known, error is valid
+  // from the block's engine output on, and both clear when the entry is allocated
+  input  logic [7:0]   entry_block_done,
+  input  logic [7:0]   entry_block_error,
+  // Entry word read, combinational
+  output logic [1:0]   entry_read_entry,
+  output logic [1:0]   entry_read_word,
+  input  logic [63:0]  entry_read_data,
+
+  // Reader done, one pulse from a flop per ENTRY segment after its last beat is taken
+  output logic         reader_done,
+  output logic [1:0]   reader_done_entry,
+
+  // Engine output register, used in its out_valid cycle only
+  input  logic         engine_out_valid,
+  input  logic [2:0]   engine_out_tag,
+  input  logic [127:0] engine_out_data
+);
+
+  localparam logic [1:0] BurstFixed = 2'd0;
+  localparam logic [1:0] BurstIncr = 2'd1;
+  localparam logic [1:0] BurstWrap = 2'd2;
+
+  localparam logic [1:0] ResultHit = 2'd0;
+  localparam logic [1:0] ResultEntry = 2'd1;
+  localparam logic [1:0] ResultError = 2'd2;
+
+  typedef struct packed {
+    logic [7:0]  id;
+    logic [23:0] address;
+    logic [7:0]  length;
+    logic [2:0]  size;
+    logic [1:0]  burst;
+  } burst_t;
+
+  typedef struct packed {
+    logic [7:0] id;
+    logic [7:0] set;
+    logic [4:0] offset;
+    logic [1:0] size;
+    logic [4:0] mask;
+    logic [7:0] count;
+    logic       last;
+  } segment_t;
+
+  typedef struct packed {
+    logic [7:0]  id;
+    logic [63:0] data;
+    logic        error;
+    logic        last;
+  } beat_t;
+
+  // AR queue
+
+  burst_t      queue [3];
+  logic [1:0]  queue_read;
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_count;
+  logic        ar_fire;
+  logic        queue_push;
+  logic        queue_pop;
+  logic [2:0]  bursts_held;
+  logic [2:0]  bursts_next;
+
+  // Splitter state
+  logic        split_active;
+  logic [7:0]  split_id;
+  logic [23:0] split_address;
+  logic [7:0]  split_remaining;
+  logic [1:0]  split_size;
+  logic [1:0]  split_burst;
+  logic [6:0]  split_block_mask;
+  logic        split_unsupported;
+  logic        split_free;
+  logic        load_from_queue;
+  logic        load_from_port;
+  logic        split_load;
+  burst_t      source;
+  logic [2:0]  source_size_mask;
+  logic        source_wrap_length;
+  logic        source_unsupported;
+
+  // Current segment
+  logic [4:0]  offset;
+  logic [4:0]  to_line_end;
+  logic        whole_burst;
+  logic        segment_last;
+  logic [7:0]  segment_count;
+  logic [4:0]  segment_mask;
+  logic [23:0] next_address;
+  logic        segment_space;
+  logic        enqueue;
+  logic        split_done;
+
+  assign ar_fire = axi_arvalid && axi_arready;
+
+  assign split_free = !split_active || split_done;
+  assign load_from_queue = split_free && (queue_count != 2'd0);
+  assign load_from_port = split_free && (queue_count == 2'd0) && ar_fire;
+  assign split_load = load_from_queue || load_from_port;
+  assign queue_push = ar_fire && !load_from_port;
+  assign queue_pop = load_from_queue;
+
+  assign bursts_held = {1'b0, queue_count} + {2'b0, split_active};
+  assign bursts_next = bursts_held + {2'b0, ar_fire} - {2'b0, split_done};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_arready <= 1'b0;
+      queue_read <= 2'd0;
+      queue_write <= 2'd0;
+      queue_count <= 2'd0;
+      for (int i = 0; i < 3; i++) begin
+        queue[i] <= '0;
+      end
+    end else begin
+      axi_arready <= bursts_next < 3'd4;
+
+      if (queue_push) begin
+        queue[queue_write] <= {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst};
+        queue_write <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
+      end
+
+      if (queue_pop) begin
+        queue_read <= (queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1;
+      end
+
+      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+    end
+  end
+
+  // Splitter
+
+  assign source = load_from_queue ? queue[queue_read] : {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst};
+
+  always_comb begin
+    case (source.size[1:0])
+      2'd0: source_size_mask = 3'b000;
+      2'd1: source_size_mask = 3'b001;
+      2'd2: source_size_mask = 3'b011;
+      default: source_size_mask = 3'b111;
+    endcase
+  end
+
+  assign source_wrap_length = (source.length == 8'd1) || (source.length == 8'd3) || (source.length == 8'd7) || (source.length == 8'd15);
+  assign source_unsupported = (source.burst == 2'd3) || source.size[2] || ((source.burst == BurstWrap) && !source_wrap_length);
+
+  // Segment of the current address
+  assign offset = split_address[4:0];
+  assign to_line_end = (5'd31 - offset) >> split_size;
+  assign whole_burst = (split_burst == BurstFixed) || split_unsupported || ((split_burst == BurstWrap) && !split_block_mask[5]);
+  assign segment_last = whole_burst || (split_remaining <= {3'b0, to_line_end});
+  assign segment_count = segment_last ? split_remaining : {3'b0, to_line_end};
+
+  always_comb begin
+    case (split_burst)
+      BurstFixed: segment_mask = 5'h00;
+      BurstIncr: segment_mask = 5'h1f;
+      BurstWrap: segment_mask = split_block_mask[4:0];
+      default: segment_mask = 5'h00;
+    endcase
+  end
+
+  // A WRAP burst of 64 bytes or more is line aligned, so it steps whole lines inside its block
+  always_comb begin
+    next_address = {split_address[23:5] + 19'd1, 5'b0};
+    if (split_burst == BurstWrap) begin
+      next_address = {split_address[23:7], (split_address[6:5] & ~split_block_mask[6:5]) | ((split_address[6:5] + 2'd1) & split_block_mask[6:5]), 5'b0};
+    end
+  end
+
+  assign lookup_valid = split_active && !split_unsupported && segment_space;
+  assign lookup_line = split_address[23:5];
+  assign lookup_word = split_address[4:3];
+
+  assign enqueue = split_active && segment_space && (split_unsupported || lookup_ready);
+  assign split_done = enqueue && segment_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      split_active <= 1'b0;
+      split_id <= 8'h00;
+      split_address <= 24'h0;
+      split_remaining <= 8'h00;
+      split_size <= 2'd0;
+      split_burst <= 2'd0;
+      split_block_mask <= 7'h00;
+      split_unsupported <= 1'b0;
+    end else begin
+      if (split_load) begin
+        split_active <= 1'b1;
+        split_id <= source.id;
+        split_address <= {source.address[23:3], source.address[2:0] & ~source_size_mask};
+        split_remaining <= source.length;
+        split_size <= source.size[1:0];
+        split_burst <= source.burst;
+        split_block_mask <= ({3'b0, source.length[3:0]} << source.size[1:0]) | {4'b0, source_size_mask};
+        split_unsupported <= source_unsupported;
+      end else if (split_done) begin
+        split_active <= 1'b0;
+      end else if (enqueue) begin
+        split_address <= next_address;
+        split_remaining <= split_remaining - segment_count - 8'd1;
+      end
+    end
+  end
+
+  // Segment queue
+
+  segment_t    segment [4];
+  logic [3:0]  slot_valid;
+  logic [3:0]  slot_resolved;
+  logic [1:0]  slot_kind [4];
+  logic [1:0]  slot_handle [4];
+  logic [1:0]  head;
+  logic [1:0]  tail;
+  logic [1:0]  target;
+  logic        target_found;
+
+  segment_t    current;
+  logic        head_valid;
+  logic        head_resolved;
+  logic [1:0]  head_kind;
+  logic [1:0]  head_handle;
+  logic        head_incoming;
+  logic        beat_last;
+  logic        beat_rlast;
+  logic [2:0]  entry_index;
+  logic        entry_done;
+  logic        entry_error;
+  logic        entry_bypass;
+  logic [63:0] bypass_word;
+  logic [3:0]  size_bytes;
+  logic [4:0]  next_offset;
+
+  // R buffer state
+  logic        pending1;
+  logic        pending1_last;
+  logic [7:0]  pending1_id;
+  logic        pending2;
+  logic        pending2_last;
+  logic [7:0]  pending2_id;
+  logic [1:0]  skid_count;
+  logic [2:0]  occupancy;
+  logic        read_space;
+  logic        direct_space;
+
+  // Beat actions
+  logic        error_fire;
+  logic        first_word_fire;
+  logic        read_fire;
+  logic        entry_fire;
+  logic        direct_fire;
+  logic        step;
+  logic        segment_end;
+  logic        direct_error;
+  logic [63:0] direct_data;
+  logic        beat_in_valid;
+  beat_t       beat_in;
+
+  assign segment_space = !slot_valid[tail];
+
+  // Oldest looked-up segment still waiting for its result
+  always_comb begin
+    target = head;
+    target_found = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (!target_found && slot_valid[head + 2'(i)] && !slot_resolved[head + 2'(i)]) begin
+        target = head + 2'(i);
+        target_found = 1'b1;
+      end
+    end
+  end
+
+  assign current = segment[head];
+  assign head_valid = slot_valid[head];
+  assign head_resolved = slot_resolved[head];
+  assign head_kind = slot_kind[head];
+  assign head_handle = slot_handle[head];
+  assign head_incoming = result_valid && head_valid && !head_resolved;
+
+  assign beat_last = current.count == 8'd0;
+  assign beat_rlast = beat_last && current.last;
+
+  // Next beat offset inside the line
+  always_comb begin
+    case (current.size)
+      2'd0: size_bytes = 4'd1;
+      2'd1: size_bytes = 4'd2;
+      2'd2: size_bytes = 4'd4;
+      default: size_bytes = 4'd8;
+    endcase
+  end
+
+  assign next_offset = (current.offset & ~current.mask) | ((current.offset + {1'b0, size_bytes}) & current.mask);
+
+  // Fill buffer block of the beat
+  assign entry_index = {head_handle, current.offset[4]};
+  assign entry_done = entry_block_done[entry_index];
+  assign entry_error = entry_block_error[entry_index];
+  assign entry_bypass = engine_out_valid && (engine_out_tag == entry_index);
+  assign bypass_word = current.offset[3] ? engine_out_data[127:64] : engine_out_data[63:0];
+  assign entry_read_entry = head_handle;
+  assign entry_read_word = current.offset[4:3];
+
+  // Room for the beat: a cache read lands two cycles late, so it counts the reads in flight, and a
+  // direct beat waits until no read is in flight to keep R in order
+  assign occupancy = {2'b0, axi_rvalid} + {1'b0, skid_count};
+  assign read_space = (occupancy + {2'b0, pending1} + {2'b0, pending2}) < 3'd4;
+  assign direct_space = !pending1 && !pending2 && (occupancy < 3'd4);
+
+  assign error_fire = head_valid && head_resolved && (head_kind == ResultError) && direct_space;
+  assign first_word_fire = head_incoming && (result_kind == ResultHit) && result_word_valid && direct_space;
+  assign beat_read_valid = head_valid && head_resolved && (head_kind == ResultHit) && read_space;
+  assign read_fire = beat_read_valid && beat_read_ready;
+  assign entry_fire = head_valid && head_resolved && (head_kind == ResultEntry) && (entry_done || entry_bypass) && direct_space;
+
+  assign beat_read_set = current.set;
+  assign beat_read_way = head_handle[0];
+  assign beat_read_word = current.offset[4:3];
+
+  assign direct_fire = error_fire || first_word_fire || entry_fire;
+  assign step = direct_fire || read_fire;
+  assign segment_end = step && beat_last;
+
+  always_comb begin
+    direct_error = error_fire || (entry_fire && entry_error);
+    direct_data = 64'h0;
+    if (first_word_fire) begin
+      direct_data = result_word;
+    end else if (entry_fire && !entry_error) begin
+      direct_data = entry_done ? entry_read_data : bypass_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= 2'd0;
+      tail <= 2'd0;
+      slot_valid <= 4'h0;
+      slot_resolved <= 4'h0;
+      for (int i = 0; i < 4; i++) begin
+        segment[i] <= '0;
+        slot_kind[i] <= 2'd0;
+        slot_handle[i] <= 2'd0;
+      end
+    end else begin
+      if (result_valid && target_found) begin
+        slot_resolved[target] <= 1'b1;
+        slot_kind[target] <= result_kind;
+        slot_handle[target] <= (result_kind == ResultHit) ? {1'b0, result_way} : result_entry;
+      end
+
+      if (step) begin
+        segment[head].offset <= next_offset;
+        segment[head].count <= current.count - 8'd1;
+      end
+
+      if (segment_end) begin
+        slot_valid[head] <= 1'b0;
+        head <= head + 2'd1;
+      end
+
+      if (enqueue) begin
+        segment[tail] <= {split_id, split_address[12:5], offset, split_size, segment_mask, segment_count, segment_last};
+        slot_valid[tail] <= 1'b1;
+        slot_resolved[tail] <= split_unsupported;
+        slot_kind[tail] <= ResultError;
+        tail <= tail + 2'd1;
+      end
+    end
+  end
+
+  // Notifications
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_release <= 1'b0;
+      pin_release_set <= 8'h00;
+      pin_release_way <= 1'b0;
+      reader_done <= 1'b0;
+      reader_done_entry <= 2'd0;
+    end else begin
+      pin_release <= segment_end && (read_fire || first_word_fire);
+      reader_done <= segment_end && entry_fire;
+      if (segment_end) begin
+        pin_release_set <= current.set;
+        pin_release_way <= first_word_fire ? result_way : head_handle[0];
+        reader_done_entry <= head_handle;
+      end
+    end
+  end
+
+  // R buffer: reads in flight, skid and output register
+
+  beat_t       skid [3];
+  logic [1:0]  skid_read;
+  logic [1:0]  skid_write;
+  logic        out_free;
+  logic        skid_push;
+  logic        skid_pop;
+  beat_t       out_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending1 <= 1'b0;
+      pending1_last <= 1'b0;
+      pending1_id <= 8'h00;
+      pending2 <= 1'b0;
+      pending2_last <= 1'b0;
+      pending2_id <= 8'h00;
+    end else begin
+      pending1 <= read_fire;
+      pending1_last <= beat_rlast;
+      pending1_id <= current.id;
+      pending2 <= pending1;
+      pending2_last <= pending1_last;
+      pending2_id <= pending1_id;
+    end
+  end
+
+  assign beat_in_valid = direct_fire || pending2;
+
+  always_comb begin
+    if (pending2) begin
+      beat_in = {pending2_id, beat_read_data, 1'b0, pending2_last};
+    end else begin
+      beat_in = {current.id, direct_data, direct_error, beat_rlast};
+    end
+  end
+
+  assign out_free = !axi_rvalid || axi_rready;
+  assign skid_pop = out_free && (skid_count != 2'd0);
+  assign skid_push = beat_in_valid && !(out_free && (skid_count == 2'd0));
+  assign out_next = (skid_count != 2'd0) ? skid[skid_read] : beat_in;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_read <= 2'd0;
+      skid_write <= 2'd0;
+      skid_count <= 2'd0;
+      for (int i = 0; i < 3; i++) begin
+        skid[i] <= '0;
+      end
+    end else begin
+      if (skid_push) begin
+        skid[skid_write] <= beat_in;
+        skid_write <= (skid_write == 2'd2) ? 2'd0 : skid_write + 2'd1;
+      end
+
+      if (skid_pop) begin
+        skid_read <= (skid_read == 2'd2) ? 2'd0 : skid_read + 2'd1;
+      end
+
+      skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_rvalid <= 1'b0;
+      axi_rid <= 8'h00;
+      axi_rdata <= 64'h0;
+      axi_rresp <= 2'b00;
+      axi_rlast <= 1'b0;
+    end else if (out_free) begin
+      axi_rvalid <= (skid_count != 2'd0) || beat_in_valid;
+      if ((skid_count != 2'd0) || beat_in_valid) begin
+        axi_rid <= out_next.id;
+        axi_rdata <= out_next.data;
+        axi_rresp <= {out_next.error, 1'b0};
+        axi_rlast <= out_next.last;
+      end
+    end
+  end
+
+endmodule
