@@ -25,11 +25,22 @@
   "more_resets": [{"port": "rst_apb_n", "active": "low", "sync": false}],
   "bench": {
     "top": "yarra_xip_tb",
-    "files": ["tb/yarra_xip_tb.sv"],
+    "files": ["tb/xts_ref_pkg.sv", "tb/bench_pkg.sv", "tb/yarra_xip_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=review",
+      "+test=errors",
+      "+test=resets",
+      "+test=sweep",
+      "+test=apb"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/yarra_xip.py",

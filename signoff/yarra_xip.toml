@@ -21,3 +21,9 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["flow/sdc/yarra_xip.sdc"]
 vars = { MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its mux-D scan twin before the power grid and stitches the chains after placement"
