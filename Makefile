@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/yarra_xip.toml
 THREADS ?= 8
 
-.PHONY: all ci test-model bench model synth place signoff signoff-function clean
+.PHONY: all ci test-model signoff final
 
 all: signoff
 
@@ -14,8 +14,7 @@ all: signoff
 # Checks that run on every landing
 ci: test-model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_function
-	$(MAKE) place
-	$(MAKE) place-check
+	$(MAKE) check_place check_floorplan
 	signoff run $(SIGNOFF_CONFIG) --early build/yarra_xip/3_place.odb --out build/signoff/ci_early
 
 test-model:
@@ -25,5 +24,7 @@ test-model:
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-clean:
-	rm -rf build/yarra_xip build/signoff build/tb build/model
+# The stages after placement (clock tree, routing, GDS) are not in the flow yet
+final:
+	@echo "final: the flow ends at placement; clock tree, routing and GDS stages are not built yet" >&2
+	@false

@@ -1,9 +1,10 @@
 // AXI4 read slave: AR queue, burst splitter and R beat sequencer.
 // Bursts are cut in AR order into segments (the beats of a burst inside one line). Each segment is looked
 // up in cache_ctrl and then waits in a queue of four until R has sent it. We serve the oldest segment beat
-// by beat from the lookup's own word, the cache read port, the fill buffer entry or the engine output
-// register, and start a beat only when the skid behind the R register has room for it and for every cache
-// read still in flight.
+// by beat from the cache read port, the fill buffer entry or the engine output register, and start a beat
+// only when the skid behind the R register has room for it and for every cache read still in flight.
+// While the oldest segment is still being looked up we already read its beats in both ways, so a hit
+// streams one beat per cycle; a result other than HIT drops those reads and rewinds the segment.
 module axi_read (
   input  logic         clk,
   input  logic         rst_n,
@@ -31,29 +32,28 @@ module axi_read (
   output logic [18:0]  lookup_line,
   output logic [1:0]   lookup_word,
 
-  // Lookup result, one per accepted lookup in order, no ready; a STALL is retried inside cache_ctrl
-  // and gives no result. Kinds are HIT 0, ENTRY 1 and ERROR 2, and result_word is the hit way's
-  // first-beat word when result_word_valid is set
+  // Lookup decision, one pulse per decision in the cycle after the tag capture, no ready. Kinds are
+  // HIT 0, ENTRY 1, ERROR 2 and STALL 3; a STALL keeps the segment, cache_ctrl retries it by itself and
+  // no other lookup is accepted before its next decision
   input  logic         result_valid,
   input  logic [1:0]   result_kind,
   input  logic         result_way,
   input  logic [1:0]   result_entry,
-  input  logic         result_word_valid,
-  input  logic [63:0]  result_word,
 
   // Cache beat read, valid/ready with ready independent of valid; data in the second cycle after the
-  // request cycle (handshake at edge E, registered here at edge E+2)
+  // request cycle (handshake at edge E, registered here at edge E+2). A read with beat_read_both set
+  // reads both ways and returns the way of the segment under lookup. When no beat read is taken at a
+  // lookup handshake edge, beat_read_data carries that lookup's first word of the way that hits
   output logic         beat_read_valid,
   input  logic         beat_read_ready,
   output logic [7:0]   beat_read_set,
   output logic         beat_read_way,
+  output logic         beat_read_both,
   output logic [1:0]   beat_read_word,
   input  logic [63:0]  beat_read_data,
 
   // Pin release, one pulse from a flop per HIT segment in lookup order, after its last read is accepted
   output logic         pin_release,
-  output logic [7:0]   pin_release_set,
-  output logic         pin_release_way,
 
   // Fill buffer blocks, index {entry, block}; done means plaintext stored or error known, error is valid
   // from the block's engine output on, and both clear when the entry is allocated
@@ -81,6 +81,7 @@ module axi_read (
   localparam logic [1:0] ResultHit = 2'd0;
   localparam logic [1:0] ResultEntry = 2'd1;
   localparam logic [1:0] ResultError = 2'd2;
+  localparam logic [1:0] ResultStall = 2'd3;
 
   typedef struct packed {
     logic [7:0]  id;
@@ -279,7 +280,7 @@ module axi_read (
   logic        head_resolved;
   logic [1:0]  head_kind;
   logic [1:0]  head_handle;
-  logic        head_incoming;
+  logic        head_hit;
   logic        beat_last;
   logic        beat_rlast;
   logic [2:0]  entry_index;
@@ -287,14 +288,30 @@ module axi_read (
   logic        entry_error;
   logic        entry_bypass;
   logic [63:0] bypass_word;
-  logic [3:0]  size_bytes;
   logic [4:0]  next_offset;
+
+  // Reads ahead of the result
+  logic        stalled;
+  logic        spec_stepped;
+  logic        head_spent;
+  logic [4:0]  snapshot_offset;
+  logic [7:0]  snapshot_count;
+  logic        resolve_now;
+  logic        resolve_hit;
+  logic        kill;
+  logic        rewind;
+  logic        read_spec;
+  logic        queue_empty;
+  logic        lookup_read;
+  logic [4:0]  split_next_offset;
 
   // R buffer state
   logic        pending1;
+  logic        pending1_spec;
   logic        pending1_last;
   logic [7:0]  pending1_id;
   logic        pending2;
+  logic        pending2_spec;
   logic        pending2_last;
   logic [7:0]  pending2_id;
   logic [1:0]  skid_count;
@@ -304,20 +321,21 @@ module axi_read (
 
   // Beat actions
   logic        error_fire;
-  logic        first_word_fire;
   logic        read_fire;
   logic        entry_fire;
   logic        direct_fire;
   logic        step;
+  logic        step_last;
   logic        segment_end;
   logic        direct_error;
   logic [63:0] direct_data;
+  logic        pending2_kept;
   logic        beat_in_valid;
   beat_t       beat_in;
 
   assign segment_space = !slot_valid[tail];
 
-  // Oldest looked-up segment still waiting for its result
+  // The segment waiting for its decision; lookups are taken one at a time, so there is at most one
   always_comb begin
     target = head;
     target_found = 1'b0;
@@ -334,22 +352,24 @@ module axi_read (
   assign head_resolved = slot_resolved[head];
   assign head_kind = slot_kind[head];
   assign head_handle = slot_handle[head];
-  assign head_incoming = result_valid && head_valid && !head_resolved;
 
   assign beat_last = current.count == 8'd0;
   assign beat_rlast = beat_last && current.last;
 
-  // Next beat offset inside the line
-  always_comb begin
-    case (current.size)
-      2'd0: size_bytes = 4'd1;
-      2'd1: size_bytes = 4'd2;
-      2'd2: size_bytes = 4'd4;
-      default: size_bytes = 4'd8;
-    endcase
-  end
+  function automatic logic [4:0] step_offset(input logic [4:0] start, input logic [1:0] size, input logic [4:0] mask);
+    logic [4:0] size_bytes;
+    size_bytes = 5'd1 << size;
+    return (start & ~mask) | ((start + size_bytes) & mask);
+  endfunction
 
-  assign next_offset = (current.offset & ~current.mask) | ((current.offset + {1'b0, size_bytes}) & current.mask);
+  assign next_offset = step_offset(current.offset, current.size, current.mask);
+  assign split_next_offset = step_offset(offset, split_size, segment_mask);
+
+  // Decision of the segment under lookup
+  assign resolve_now = result_valid && (result_kind != ResultStall) && target_found;
+  assign resolve_hit = resolve_now && (result_kind == ResultHit) && (target == head);
+  assign kill = result_valid && (result_kind != ResultHit);
+  assign rewind = kill && (target == head) && spec_stepped;
 
   // Fill buffer block of the beat
   assign entry_index = {head_handle, current.offset[4]};
@@ -366,26 +386,31 @@ module axi_read (
   assign read_space = (occupancy + {2'b0, pending1} + {2'b0, pending2}) < 3'd4;
   assign direct_space = !pending1 && !pending2 && (occupancy < 3'd4);
 
+  // A lookup into an empty queue doubles as the read of its first beat
+  assign queue_empty = slot_valid == 4'h0;
+  assign lookup_read = enqueue && !split_unsupported && queue_empty && read_space;
+
+  assign head_hit = head_resolved && (head_kind == ResultHit);
+  assign read_spec = !head_resolved;
   assign error_fire = head_valid && head_resolved && (head_kind == ResultError) && direct_space;
-  assign first_word_fire = head_incoming && (result_kind == ResultHit) && result_word_valid && direct_space;
-  assign beat_read_valid = head_valid && head_resolved && (head_kind == ResultHit) && read_space;
+  assign beat_read_valid = head_valid && !head_spent && read_space && (head_hit || (!head_resolved && !stalled));
   assign read_fire = beat_read_valid && beat_read_ready;
   assign entry_fire = head_valid && head_resolved && (head_kind == ResultEntry) && (entry_done || entry_bypass) && direct_space;
 
   assign beat_read_set = current.set;
   assign beat_read_way = head_handle[0];
+  assign beat_read_both = read_spec;
   assign beat_read_word = current.offset[4:3];
 
-  assign direct_fire = error_fire || first_word_fire || entry_fire;
+  assign direct_fire = error_fire || entry_fire;
   assign step = direct_fire || read_fire;
-  assign segment_end = step && beat_last;
+  assign step_last = step && beat_last;
+  assign segment_end = (step_last && (head_resolved || resolve_hit)) || (head_spent && resolve_hit);
 
   always_comb begin
     direct_error = error_fire || (entry_fire && entry_error);
     direct_data = 64'h0;
-    if (first_word_fire) begin
-      direct_data = result_word;
-    end else if (entry_fire && !entry_error) begin
+    if (entry_fire && !entry_error) begin
       direct_data = entry_done ? entry_read_data : bypass_word;
     end
   end
@@ -402,13 +427,16 @@ module axi_read (
         slot_handle[i] <= 2'd0;
       end
     end else begin
-      if (result_valid && target_found) begin
+      if (resolve_now) begin
         slot_resolved[target] <= 1'b1;
         slot_kind[target] <= result_kind;
         slot_handle[target] <= (result_kind == ResultHit) ? {1'b0, result_way} : result_entry;
       end
 
-      if (step) begin
+      if (rewind) begin
+        segment[head].offset <= snapshot_offset;
+        segment[head].count <= snapshot_count;
+      end else if (step) begin
         segment[head].offset <= next_offset;
         segment[head].count <= current.count - 8'd1;
       end
@@ -420,10 +448,46 @@ module axi_read (
 
       if (enqueue) begin
         segment[tail] <= {split_id, split_address[12:5], offset, split_size, segment_mask, segment_count, segment_last};
+        if (lookup_read) begin
+          segment[tail].offset <= split_next_offset;
+          segment[tail].count <= segment_count - 8'd1;
+        end
         slot_valid[tail] <= 1'b1;
         slot_resolved[tail] <= split_unsupported;
         slot_kind[tail] <= ResultError;
         tail <= tail + 2'd1;
+      end
+    end
+  end
+
+  // Reads issued before the decision; the snapshot is where the segment restarts after a miss
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stalled <= 1'b0;
+      spec_stepped <= 1'b0;
+      head_spent <= 1'b0;
+      snapshot_offset <= 5'h00;
+      snapshot_count <= 8'h00;
+    end else begin
+      if (result_valid) begin
+        stalled <= result_kind == ResultStall;
+      end
+
+      if (lookup_read) begin
+        spec_stepped <= 1'b1;
+        head_spent <= segment_count == 8'd0;
+        snapshot_offset <= offset;
+        snapshot_count <= segment_count;
+      end else if (rewind || resolve_hit || segment_end) begin
+        spec_stepped <= 1'b0;
+        head_spent <= 1'b0;
+      end else if (read_fire && read_spec) begin
+        spec_stepped <= 1'b1;
+        head_spent <= beat_last;
+        if (!spec_stepped) begin
+          snapshot_offset <= current.offset;
+          snapshot_count <= current.count;
+        end
       end
     end
   end
@@ -433,21 +497,16 @@ module axi_read (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_release <= 1'b0;
-      pin_release_set <= 8'h00;
-      pin_release_way <= 1'b0;
       reader_done <= 1'b0;
       reader_done_entry <= 2'd0;
     end else begin
-      pin_release <= segment_end && (read_fire || first_word_fire);
+      pin_release <= segment_end && (head_hit || resolve_hit);
       reader_done <= segment_end && entry_fire;
       if (segment_end) begin
-        pin_release_set <= current.set;
-        pin_release_way <= first_word_fire ? result_way : head_handle[0];
         reader_done_entry <= head_handle;
       end
     end
   end
-
   // R buffer: reads in flight, skid and output register
 
   beat_t       skid [3];
@@ -458,25 +517,38 @@ module axi_read (
   logic        skid_pop;
   beat_t       out_next;
 
+  // A decision other than HIT drops the reads made ahead of it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending1 <= 1'b0;
+      pending1_spec <= 1'b0;
       pending1_last <= 1'b0;
       pending1_id <= 8'h00;
       pending2 <= 1'b0;
+      pending2_spec <= 1'b0;
       pending2_last <= 1'b0;
       pending2_id <= 8'h00;
     end else begin
-      pending1 <= read_fire;
-      pending1_last <= beat_rlast;
-      pending1_id <= current.id;
-      pending2 <= pending1;
+      if (lookup_read) begin
+        pending1 <= 1'b1;
+        pending1_spec <= 1'b1;
+        pending1_last <= (segment_count == 8'd0) && segment_last;
+        pending1_id <= split_id;
+      end else begin
+        pending1 <= read_fire && !(read_spec && kill);
+        pending1_spec <= read_spec && !resolve_hit;
+        pending1_last <= beat_rlast;
+        pending1_id <= current.id;
+      end
+      pending2 <= pending1 && !(pending1_spec && kill);
+      pending2_spec <= pending1_spec && !resolve_hit;
       pending2_last <= pending1_last;
       pending2_id <= pending1_id;
     end
   end
 
-  assign beat_in_valid = direct_fire || pending2;
+  assign pending2_kept = pending2 && !(pending2_spec && kill);
+  assign beat_in_valid = direct_fire || pending2_kept;
 
   always_comb begin
     if (pending2) begin
@@ -522,12 +594,10 @@ module axi_read (
       axi_rlast <= 1'b0;
     end else if (out_free) begin
       axi_rvalid <= (skid_count != 2'd0) || beat_in_valid;
-      if ((skid_count != 2'd0) || beat_in_valid) begin
-        axi_rid <= out_next.id;
-        axi_rdata <= out_next.data;
-        axi_rresp <= {out_next.error, 1'b0};
-        axi_rlast <= out_next.last;
-      end
+      axi_rid <= out_next.id;
+      axi_rdata <= out_next.data;
+      axi_rresp <= {out_next.error, 1'b0};
+      axi_rlast <= out_next.last;
     end
   end
 

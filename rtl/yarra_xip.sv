@@ -71,19 +71,18 @@ module yarra_xip #(
   logic [1:0]   result_kind;
   logic         result_way;
   logic [1:0]   result_entry;
-  logic         result_word_valid;
-  logic [63:0]  result_word;
   logic         beat_read_valid;
   logic         beat_read_ready;
   logic [7:0]   beat_read_set;
   logic         beat_read_way;
+  logic         beat_read_both;
   logic [1:0]   beat_read_word;
   logic [63:0]  beat_read_data;
   logic         pin_release;
-  logic [7:0]   pin_release_set;
-  logic         pin_release_way;
 
-  // Entry state, from fill_buffer; a live entry is any entry not free, and its set is line[7:0]
+  // Entry state from fill_buffer, all from flops; a live entry is any entry not free, and its set is
+  // line[7:0]. Block flags are indexed {entry, block}: done is set when the plaintext is in the entry
+  // (errors included), error as soon as a beat of the block is flagged
   logic [3:0]        entry_live;
   logic [3:0][18:0]  entry_line;
   logic [3:0]        entry_way;
@@ -107,8 +106,9 @@ module yarra_xip #(
   logic              join_valid;
   logic [1:0]        join_entry;
 
-  // Install done, pulse once both blocks are written and the tag set valid, or the line is known
-  // not installable because of an error
+  // Install: fill_buffer requests the tag write once both blocks are written without error, and
+  // cache_ctrl confirms it with a pulse in the cycle of the write
+  logic [3:0]        install_request;
   logic              install_done;
   logic [1:0]        install_entry;
 
@@ -123,7 +123,6 @@ module yarra_xip #(
   logic [127:0] tweak_out_tweak;
   logic [1:0]   tweak_out_tag;
   logic         engine_in_valid;
-  logic         engine_in_ready;
   logic [127:0] engine_in_data;
   logic [127:0] engine_in_tweak;
   logic [2:0]   engine_in_tag;
@@ -225,17 +224,14 @@ module yarra_xip #(
     .result_kind       (result_kind),
     .result_way        (result_way),
     .result_entry      (result_entry),
-    .result_word_valid (result_word_valid),
-    .result_word       (result_word),
     .beat_read_valid   (beat_read_valid),
     .beat_read_ready   (beat_read_ready),
     .beat_read_set     (beat_read_set),
     .beat_read_way     (beat_read_way),
+    .beat_read_both    (beat_read_both),
     .beat_read_word    (beat_read_word),
     .beat_read_data    (beat_read_data),
     .pin_release       (pin_release),
-    .pin_release_set   (pin_release_set),
-    .pin_release_way   (pin_release_way),
     .entry_block_done  (entry_block_done),
     .entry_block_error (entry_block_error),
     .entry_read_entry  (entry_read_entry),
@@ -267,21 +263,17 @@ module yarra_xip #(
     .result_kind        (result_kind),
     .result_way         (result_way),
     .result_entry       (result_entry),
-    .result_word_valid  (result_word_valid),
-    .result_word        (result_word),
     .beat_read_valid    (beat_read_valid),
     .beat_read_ready    (beat_read_ready),
     .beat_read_set      (beat_read_set),
     .beat_read_way      (beat_read_way),
+    .beat_read_both     (beat_read_both),
     .beat_read_word     (beat_read_word),
     .beat_read_data     (beat_read_data),
     .pin_release        (pin_release),
-    .pin_release_set    (pin_release_set),
-    .pin_release_way    (pin_release_way),
     .entry_live         (entry_live),
     .entry_line         (entry_line),
     .entry_way          (entry_way),
-    .entry_block_done   (entry_block_done),
     .entry_block_error  (entry_block_error),
     .allocate_valid     (allocate_valid),
     .allocate_entry     (allocate_entry),
@@ -290,6 +282,7 @@ module yarra_xip #(
     .allocate_block     (allocate_block),
     .join_valid         (join_valid),
     .join_entry         (join_entry),
+    .install_request    (install_request),
     .install_done       (install_done),
     .install_entry      (install_entry),
     .engine_out_valid   (engine_out_valid),
@@ -327,6 +320,7 @@ module yarra_xip #(
     .allocate_block     (allocate_block),
     .join_valid         (join_valid),
     .join_entry         (join_entry),
+    .install_request    (install_request),
     .install_done       (install_done),
     .install_entry      (install_entry),
     .entry_live         (entry_live),
@@ -347,7 +341,6 @@ module yarra_xip #(
     .tweak_out_tweak    (tweak_out_tweak),
     .tweak_out_tag      (tweak_out_tag),
     .engine_in_valid    (engine_in_valid),
-    .engine_in_ready    (engine_in_ready),
     .engine_in_data     (engine_in_data),
     .engine_in_tweak    (engine_in_tweak),
     .engine_in_tag      (engine_in_tag),
@@ -384,7 +377,7 @@ module yarra_xip #(
     .key_load    (key_load),
     .key_ready   (key_ready),
     .in_valid    (engine_in_valid),
-    .in_ready    (engine_in_ready),
+    .in_ready    (),
     .in_data     (engine_in_data),
     .in_tweak    (engine_in_tweak),
     .in_tag      (engine_in_tag),
