@@ -30,10 +30,11 @@ Each reset must be held low for at least 4 cycles of its own clock. That is long
 domain to see the change of every signal that crosses (a 4-cycle APB reset lasts 80 ns, or 11 core cycles).
 Both resets may be asserted in any order and overlap in any way.
 
-While a domain is in reset and for the two cycles of its synchronizer after release, its ports accept nothing:
-``axi_arready``, ``flash_rsp_ready`` and ``flash_req_valid`` are low during a core reset, and ``apb_pready`` is
-low during an APB reset. ``axi_rvalid`` is low during a core reset. A master should wait for the ready signal
-rather than count cycles after reset.
+While a domain is in reset and for the two cycles of its reset synchronizer after release, its ports accept
+nothing. ``axi_arready``, ``flash_rsp_ready``, ``flash_req_valid`` and ``axi_rvalid`` are low during a core
+reset. ``apb_pready`` is low during an APB reset and rises at the fifth ``clk_apb`` edge after ``rst_apb_n``
+rises, because the STATUS synchronizers must hold the core's values before the first access is decided. A
+master should wait for the ready signal rather than count cycles after reset.
 
 A core reset alone clears the fill buffers, the AR and R queues and the LRU state, and abandons flash requests in
 flight. The flash controller and the bus matrix port must therefore be reset together with the core. The tags are

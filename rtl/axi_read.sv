@@ -299,6 +299,7 @@ module axi_read (
   logic        resolve_now;
   logic        resolve_hit;
   logic        kill;
+  logic        spec_killed;
   logic        rewind;
   logic        read_spec;
   logic        queue_empty;
@@ -369,7 +370,9 @@ module axi_read (
   assign resolve_now = result_valid && (result_kind != ResultStall) && target_found;
   assign resolve_hit = resolve_now && (result_kind == ResultHit) && (target == head);
   assign kill = result_valid && (result_kind != ResultHit);
-  assign rewind = kill && (target == head) && spec_stepped;
+  // A read made ahead in the cycle of a decision other than HIT is dropped and does not step the segment
+  assign spec_killed = kill && read_spec && head_valid;
+  assign rewind = spec_killed && spec_stepped;
 
   // Fill buffer block of the beat
   assign entry_index = {head_handle, current.offset[4]};
@@ -436,7 +439,7 @@ module axi_read (
       if (rewind) begin
         segment[head].offset <= snapshot_offset;
         segment[head].count <= snapshot_count;
-      end else if (step) begin
+      end else if (step && !spec_killed) begin
         segment[head].offset <= next_offset;
         segment[head].count <= current.count - 8'd1;
       end
@@ -478,7 +481,7 @@ module axi_read (
         head_spent <= segment_count == 8'd0;
         snapshot_offset <= offset;
         snapshot_count <= segment_count;
-      end else if (rewind || resolve_hit || segment_end) begin
+      end else if (spec_killed || resolve_hit || segment_end) begin
         spec_stepped <= 1'b0;
         head_spent <= 1'b0;
       end else if (read_fire && read_spec) begin
