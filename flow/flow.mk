@@ -15,6 +15,11 @@ FLOW_SIGNAL_LAYERS = Metal2-Metal5
 
 # The stages time func with scan_en left free, so that repair also sees the
 # shift side of every scan mux. Sign-off holds it in each mode.
+# Placement holds it at 0 as func sign-off does. Left free, the scan enable
+# tree to every SCE pin fails the 7.142 ns period (it has 40 ns in shift), and
+# timing-driven placement and setup repair then chase that tree instead of
+# the real paths. Hold repair after the clock tree needs it free again.
+PLACE_ENV = SCAN_EN_FREE=0
 FLOW_ENV = FLOW_BUILD=$(FLOW_OUT) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
   FLOW_SIGNAL_LAYERS=$(FLOW_SIGNAL_LAYERS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
   SRAM_KIT=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram MODE=func SCAN_EN_FREE=1
@@ -85,7 +90,7 @@ pdn: scan_replace
 
 place: pdn
 	$(call flow_stage,3_place,$(FLOW_OUT)/2_3_pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC),$(FLOW_OUT)/3_place.odb,\
-	  $(call flow_tcl,3_place,$(FLOW_SCRIPTS)/place.tcl))
+	  $(call flow_tcl,3_place,$(FLOW_SCRIPTS)/place.tcl,$(PLACE_ENV)),$(PLACE_ENV))
 
 # Placed-design check in both modes, with scan_en held as sign-off holds it
 check_place: place

@@ -1,4 +1,4 @@
-# Global placement, electrical repair and detailed placement
+# Global placement, electrical repair, detailed placement and setup repair
 
 source [file join [file dirname [info script]] load.tcl]
 flow_load 2_3_pdn.odb
@@ -44,6 +44,15 @@ repair_design
 flow_write 3_2_repair.odb
 
 # Detailed placement
+detailed_placement
+flow_write 3_3_detail.odb
+
+# Setup repair
+# As in the later stages, repair_timing works on the legal placement and the
+# cells it adds are legalized again. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+flow_write 3_4_timing.odb
 detailed_placement
 optimize_mirroring
 check_placement -verbose
