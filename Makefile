@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/yarra_xip.toml
 THREADS ?= 8
 
-.PHONY: all ci test-model signoff final
+.PHONY: all ci test-model signoff final picture
 
 all: signoff
 
@@ -28,3 +28,9 @@ signoff: final
 final:
 	@echo "final: the flow ends at placement; clock tree, routing and GDS stages are not built yet" >&2
 	@false
+
+# Layout picture of the placed design, cells coloured by unit (doc/layout.png)
+picture: place
+	PICTURE_DB=$(abspath build/yarra_xip/3_place.odb) PICTURE_CELLS=$(abspath build/yarra_xip/picture_cells.tsv) \
+	  openroad -no_init -no_splash -exit -threads 4 flow/picture/unit_map.tcl > build/yarra_xip/logs/picture.log 2>&1
+	python3 flow/picture/layout_picture.py build/yarra_xip/picture_cells.tsv doc/layout.png
