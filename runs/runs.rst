@@ -1,0 +1,40 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the slow corner (1.08 V, 125 C) with 5% derate and
+0.21 ns setup uncertainty, in mode ``func``, with estimated parasitics and ideal clocks until the clock tree is
+built. Hold, overflow and DRC count are given once the flow reaches the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Placed cells
+     - Utilization
+   * - R1 first synthesis and placement (r01_first_placement.rst)
+     - 9b0dbfd
+     - placement, repair_design only
+     - -2.194
+     - -112.885
+     - not run
+     - not routed
+     - not routed
+     - 49,336
+     - 56.71%
+   * - R2 setup repair at placement (r02_placement_repair.rst)
+     - 013ca98
+     - placement with repair_timing
+     - -0.049
+     - -0.051
+     - not run
+     - not routed
+     - not routed
+     - 48,835
+     - 56.44%
