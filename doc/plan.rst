@@ -57,7 +57,9 @@ cycles. We build with 16 columns. At 8 columns the tweak is ready 22 cycles afte
 miss latency would hold only for a flash whose first beat comes at least 21 cycles after the request. A
 200 MB/s octal flash that continues a sequential read delivers the first block in about 11 cycles, and the miss
 latency of an isolated sequential miss would then be about 22 cycles. At 16 columns the tweak is ready after 12
-cycles and the bound holds for such a flash. The cell counts at both settings are recorded in runs/.
+cycles and the bound holds for such a flash. At 16 columns synthesis gives 40,100 cells without ABC's buffers,
+and about 1,500 fewer at 8 columns (run R1). Both are well above the planned 32,000 placed cells, mostly because
+the decrypt engine (14,500) and the tweak encryptor (8,700) are larger than estimated.
 
 Data flow
 ---------
@@ -151,8 +153,10 @@ Floorplan
 
 The die is a 1.6:1 rectangle with its long edge north. The core sits inside with margins of 15 um north and
 south and 24 um east and west. Its area follows from 52% utilization of the macros and the standard cells.
-With the plan's estimate of 0.60 mm2 of cells the core is (0.802 + 0.60) / 0.52 = 2.70 mm2, which gives a die
-of about 2,125 x 1,328 um. The outline is recomputed from the first synthesized area and frozen at RTL freeze.
+With an estimate of 0.60 mm2 of cells the core is (0.802 + 0.60) / 0.52 = 2.70 mm2, which gives a die of about
+2,125 x 1,328 um. The floorplan stage recomputes the outline from the synthesized area after ABC's buffers are
+removed. The first full synthesis (run R1 in runs/) gave a die of 2116.80 x 1323.00 um and a core of
+2068.80 x 1292.76 um, with 51.5% utilization at the floorplan. The outline is frozen at RTL freeze.
 
 The data macros stand in two stacks of four against the west and east core edges, half 0 west and half 1 east.
 In a stack, the macros face each other in pairs across a 100 um pin channel, and the pairs sit back to back
