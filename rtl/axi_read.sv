@@ -280,6 +280,10 @@ module axi_read (
   logic        head_resolved;
   logic [1:0]  head_kind;
   logic [1:0]  head_handle;
+  logic [1:0]  head_word;
+  logic [1:0]  head_next;
+  logic [1:0]  handle_next;
+  logic [1:0]  word_next;
   logic        head_hit;
   logic        beat_last;
   logic        beat_rlast;
@@ -352,7 +356,6 @@ module axi_read (
   assign head_valid = slot_valid[head];
   assign head_resolved = slot_resolved[head];
   assign head_kind = slot_kind[head];
-  assign head_handle = slot_handle[head];
 
   assign beat_last = current.count == 8'd0;
   assign beat_rlast = beat_last && current.last;
@@ -375,13 +378,13 @@ module axi_read (
   assign rewind = spec_killed && spec_stepped;
 
   // Fill buffer block of the beat
-  assign entry_index = {head_handle, current.offset[4]};
+  assign entry_index = {head_handle, head_word[1]};
   assign entry_done = entry_block_done[entry_index];
   assign entry_error = entry_block_error[entry_index];
   assign entry_bypass = engine_out_valid && (engine_out_tag == entry_index);
-  assign bypass_word = current.offset[3] ? engine_out_data[127:64] : engine_out_data[63:0];
+  assign bypass_word = head_word[0] ? engine_out_data[127:64] : engine_out_data[63:0];
   assign entry_read_entry = head_handle;
-  assign entry_read_word = current.offset[4:3];
+  assign entry_read_word = head_word;
 
   // Room for the beat: a cache read lands two cycles late, so it counts the reads in flight, and a
   // direct beat waits until no read is in flight to keep R in order
@@ -403,7 +406,7 @@ module axi_read (
   assign beat_read_set = current.set;
   assign beat_read_way = head_handle[0];
   assign beat_read_both = read_spec;
-  assign beat_read_word = current.offset[4:3];
+  assign beat_read_word = head_word;
 
   assign direct_fire = error_fire || entry_fire;
   assign step = direct_fire || read_fire;
@@ -492,6 +495,38 @@ module axi_read (
           snapshot_count <= current.count;
         end
       end
+    end
+  end
+
+  // Copies of the head slot's handle and word. They follow the slot writes above exactly, so the
+  // fill buffer's read select and the entry index start from flops instead of the slot muxes.
+  assign head_next = segment_end ? head + 2'd1 : head;
+
+  always_comb begin
+    handle_next = slot_handle[head_next];
+    if (resolve_now && (target == head_next)) begin
+      handle_next = (result_kind == ResultHit) ? {1'b0, result_way} : result_entry;
+    end
+  end
+
+  always_comb begin
+    word_next = segment[head_next].offset[4:3];
+    if (enqueue && (tail == head_next)) begin
+      word_next = lookup_read ? split_next_offset[4:3] : offset[4:3];
+    end else if (!segment_end && rewind) begin
+      word_next = snapshot_offset[4:3];
+    end else if (!segment_end && step && !spec_killed) begin
+      word_next = next_offset[4:3];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_handle <= 2'd0;
+      head_word <= 2'd0;
+    end else begin
+      head_handle <= handle_next;
+      head_word <= word_next;
     end
   end
 

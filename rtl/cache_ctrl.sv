@@ -150,6 +150,9 @@ module cache_ctrl (
 
   // LRU and pins
   logic [255:0] lru;
+  logic         lru_update;
+  logic [7:0]   lru_update_set;
+  logic         lru_update_way;
   logic [7:0]   pin_set [4];
   logic         pin_way [4];
   logic [1:0]   pin_head;
@@ -443,7 +446,8 @@ module cache_ctrl (
     end
   end
 
-  assign lru_way = lru[lookup_set];
+  // The last update is still in flight to the array, so a lookup of its set takes it from there
+  assign lru_way = (lru_update && (lru_update_set == lookup_set)) ? lru_update_way : lru[lookup_set];
   assign victim = victim_ok[lru_way] ? lru_way : !lru_way;
 
   always_comb begin
@@ -477,18 +481,32 @@ module cache_ctrl (
   assign join_valid = decide_stage && (state == StateEnabled) && !hit && joining;
   assign join_entry = match_entry;
 
-  // LRU points at the way to replace next
+  // LRU points at the way to replace next. The decision is registered and written one cycle later to
+  // keep the set decode of the array out of the decision path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lru_update <= 1'b0;
+      lru_update_set <= 8'h00;
+      lru_update_way <= 1'b0;
+      hit_way_held <= 1'b0;
+    end else begin
+      lru_update <= deciding_hit || allocate_valid;
+      if (deciding_hit) begin
+        lru_update_set <= lookup_set;
+        lru_update_way <= !hit_way;
+        hit_way_held <= hit_way;
+      end else if (allocate_valid) begin
+        lru_update_set <= lookup_set;
+        lru_update_way <= !victim;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lru <= '0;
-      hit_way_held <= 1'b0;
-    end else begin
-      if (deciding_hit) begin
-        lru[lookup_set] <= !hit_way;
-        hit_way_held <= hit_way;
-      end else if (allocate_valid) begin
-        lru[lookup_set] <= !victim;
-      end
+    end else if (lru_update) begin
+      lru[lru_update_set] <= lru_update_way;
     end
   end
 

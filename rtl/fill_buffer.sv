@@ -153,6 +153,8 @@ module fill_buffer (
   // the final round and holds the block, with its tweak and tag, until the output register has loaded.
   logic       select_valid;
   logic [1:0] select_entry;
+  logic       select_load;
+  logic [3:0][3:0] select_slice;
   logic       select_block;
   logic       select_second;
   logic       select_cipher;
@@ -165,6 +167,8 @@ module fill_buffer (
 
   assign engine_line_done = engine_final_round && select_second;
   assign engine_next = engine_pointer + {2'b0, engine_line_done};
+
+  assign select_load = (engine_final_round || !select_valid) && !(engine_final_round && !select_second);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,18 +187,49 @@ module fill_buffer (
     end
   end
 
+  // One-hot copies of select_entry, one per 32-bit slice of the engine input. Without keep, synthesis
+  // merges the copies back into one.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_slice <= {4{4'b0001}};
+    end else if (select_load) begin
+      for (int s = 0; s < 4; s++) begin
+        select_slice[s] <= 4'b0001 << order[engine_next[1:0]];
+      end
+    end
+  end
+
   // The second beat of a block can go straight from the stream register into the engine
   assign select_cipher = block_cipher[select_entry][select_block];
   assign select_closing = beat_write && (stream_entry == select_entry) && (beat_count == {select_block, 1'b1});
   assign select_tweak_ready = tweak_ready[select_entry];
 
   assign engine_in_valid = select_valid && (select_cipher || select_closing) && select_tweak_ready;
-  assign engine_in_data[63:0] = entry_data[select_entry][{select_block, 1'b0}];
-  assign engine_in_data[127:64] = select_cipher ? entry_data[select_entry][{select_block, 1'b1}] : rsp_data;
   assign engine_in_tag = {select_entry, select_block};
 
+  // Data and tweak muxes
+  logic [63:0] select_low;
+  logic [63:0] select_high;
+
+  always_comb begin
+    select_low = '0;
+    select_high = '0;
+    select_t0 = '0;
+    for (int e = 0; e < 4; e++) begin
+      for (int s = 0; s < 2; s++) begin
+        select_low[32*s +: 32] |= {32{select_slice[s][e]}} & entry_data[e][{select_block, 1'b0}][32*s +: 32];
+        select_high[32*s +: 32] |= {32{select_slice[s+2][e]}} & entry_data[e][{select_block, 1'b1}][32*s +: 32];
+      end
+      for (int s = 0; s < 4; s++) begin
+        select_t0[32*s +: 32] |= {32{select_slice[s][e]}} & entry_tweak[e][32*s +: 32];
+      end
+    end
+  end
+
+  assign engine_in_data = {select_cipher ? select_high : rsp_data, select_low};
+
   // T1 = T0 times alpha
-  assign select_t0 = entry_tweak[select_entry];
   assign select_t1 = {select_t0[126:0], 1'b0} ^ {120'h0, select_t0[127], 4'h0, select_t0[127], select_t0[127], select_t0[127]};
   assign engine_in_tweak = select_block ? select_t1 : select_t0;
 
