@@ -38,3 +38,13 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - not routed
      - 48,835
      - 56.44%
+   * - R3 three retimed paths (r03_retimed_paths.rst)
+     - 8179ce4
+     - placement with repair_timing
+     - +0.009
+     - 0.000
+     - not run
+     - not routed
+     - not routed
+     - 48,110
+     - 56.33%
