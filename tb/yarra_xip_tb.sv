@@ -96,9 +96,7 @@ module yarra_xip_tb;
     .scan_out(scan_out)
   );
 
-  // ---------------------------------------------------------------------------------------------
   // Run control
-  // ---------------------------------------------------------------------------------------------
 
   string test_name = "workload";
   int seed = 1;
@@ -154,11 +152,6 @@ module yarra_xip_tb;
       finish_run();
   endfunction
 
-  function automatic void note(string text);
-    if (!run_over)
-      $display("NOTE %0.3f ns: %s", $realtime, text);
-  endfunction
-
   // Clocks
   initial begin
     real period;
@@ -198,9 +191,7 @@ module yarra_xip_tb;
   always @(posedge clk_core)
     core_cycle <= core_cycle + 1;
 
-  // ---------------------------------------------------------------------------------------------
   // What the bench knows of the block
-  // ---------------------------------------------------------------------------------------------
 
   typedef enum int {EN_OFF, EN_ON, EN_UNKNOWN} enable_state_t;
   localparam int INV_IDLE = 0;
@@ -229,7 +220,6 @@ module yarra_xip_tb;
   realtime t_status_fresh = 0.0;
   realtime t_invalidate_fresh = 0.0;
   realtime t_core_release = -1.0;
-  realtime t_apb_release = -1.0;
   bit walk_after_core_reset = 1'b0;
   fill_c disable_fills[$];
   fill_c invalidate_fills[$];
@@ -284,9 +274,7 @@ module yarra_xip_tb;
     endcase
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // Resets
-  // ---------------------------------------------------------------------------------------------
 
   int since_core_release = 0;
   int core_reset_edges = 0;
@@ -386,7 +374,6 @@ module yarra_xip_tb;
 
   always @(posedge rst_apb_n) begin
     if ($realtime > 0.0) begin
-      t_apb_release = $realtime;
       t_status_fresh = $realtime + 80.0;
       t_invalidate_fresh = $realtime + 600.0 * core_period + 200.0;
       // The core saw ENABLE fall while the APB side was in reset
@@ -427,9 +414,7 @@ module yarra_xip_tb;
       room_history = 0;
   end
 
-  // ---------------------------------------------------------------------------------------------
   // AXI read master
-  // ---------------------------------------------------------------------------------------------
 
   int ar_wait = 0;
   int next_serial = 1;
@@ -601,9 +586,7 @@ module yarra_xip_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // Flash controller
-  // ---------------------------------------------------------------------------------------------
 
   localparam int FLASH_RANDOM = 0;
   localparam int FLASH_OFFSETS = 1;
@@ -759,9 +742,7 @@ module yarra_xip_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // APB master and register checks
-  // ---------------------------------------------------------------------------------------------
 
   localparam int REG_CTRL = 'h00;
   localparam int REG_STATUS = 'h04;
@@ -773,7 +754,6 @@ module yarra_xip_tb;
   localparam int EXPECT_ANY = 2;
   localparam int EXPECT_AUTO = 3;
 
-  bit last_write_refused = 1'b0;
 
   // A late PREADY is reported once for each APB reset
   bit pready_late_reported = 1'b0;
@@ -1057,7 +1037,6 @@ module yarra_xip_tb;
   task automatic reg_write(int addr, bit [31:0] data, bit [3:0] strb = 4'hf, int expect_mode = EXPECT_AUTO);
     apb_request_c request = apb_queue(1'b1, addr, data, strb, expect_mode);
     apb_wait(request);
-    last_write_refused = request.slverr;
   endtask
 
   task automatic reg_read(int addr, output bit [31:0] data);
@@ -1066,9 +1045,7 @@ module yarra_xip_tb;
     data = request.rdata;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Sequences
-  // ---------------------------------------------------------------------------------------------
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge clk_core);
@@ -1101,11 +1078,6 @@ module yarra_xip_tb;
         finish_run();
       end
     end
-  endtask
-
-  task automatic wait_flash_idle();
-    while ((fills.size() != 0 || flash_req_valid) && !run_over)
-      @(posedge clk_core);
   endtask
 
   function automatic burst_c line_burst(string name, bit [18:0] line, bit [4:0] offset = 5'h0, int len = 3,
@@ -1306,9 +1278,7 @@ module yarra_xip_tb;
     flash_ready_percent = 100;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // Resets
-  // ---------------------------------------------------------------------------------------------
+  // Reset pulses and recovery
 
   task automatic pulse_core_reset(real cycles = 4.0);
     rst_core_n = 1'b0;
@@ -1338,10 +1308,11 @@ module yarra_xip_tb;
   endtask
 
   // Keys are lost in an APB reset: load them again and enable
-  task automatic recover_apb_reset(block_t key1, block_t key2);
+  task automatic recover_apb_reset(block_t key1, block_t key2, bit write_keys = 1'b1);
     int tries = 0;
     do begin
-      load_keys(key1, key2);
+      if (write_keys)
+        load_keys(key1, key2);
       if (apb_key1 == key1 && apb_key2 == key2)
         reg_write(REG_CTRL, 32'h1);
       if (!ctrl_enable) begin
@@ -1355,9 +1326,7 @@ module yarra_xip_tb;
     wait_status_enabled(1'b1);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Tests
-  // ---------------------------------------------------------------------------------------------
 
   block_t key1_now = '0;
   block_t key2_now = '0;
@@ -1611,6 +1580,41 @@ module yarra_xip_tb;
       send(line_burst("R2 stalls", line_in_set(set_index, random_range(1, 4)), 5'(random_word()), random_range(0, 3)));
     drain();
     rready_percent = 100;
+
+    // Both ways of a set pinned behind a stalled R, then a miss to that set; earlier hits move the
+    // position of the pins in the queue
+    for (int shift = 0; shift < 8; shift++) begin
+      bit [7:0] both_set = 8'(8'he0 + shift);
+      bit [18:0] other = line_in_set(8'(8'hf0 + shift), 1);
+      flash_fixed(6, 7, 8, 9);
+      read_line("R2 both ways setup", other);
+      read_line("R2 both ways setup", line_in_set(both_set, 1));
+      read_line("R2 both ways setup", line_in_set(both_set, 2));
+      for (int i = 0; i < shift % 4; i++)
+        send(line_burst("R2 both ways shift", other, 5'(8 * i), 0));
+      drain();
+      rready_low_cycles = 200;
+      send(line_burst("R2 both ways X", line_in_set(both_set, shift < 4 ? 1 : 2), 5'h08, 0));
+      send(line_burst("R2 both ways W", line_in_set(both_set, shift < 4 ? 2 : 1), 5'h10, 0));
+      send(line_burst("R2 both ways miss", line_in_set(both_set, 3 + shift), 5'h00, 0));
+      send(line_burst("R2 both ways X again", line_in_set(both_set, shift < 4 ? 1 : 2), 5'h18, 0));
+      send(line_burst("R2 both ways W again", line_in_set(both_set, shift < 4 ? 2 : 1), 5'h00, 1));
+      drain();
+    end
+
+    // Several hits pinned behind a stalled R, with misses to the same set among them
+    for (int round = 0; round < 16; round++) begin
+      bit [7:0] stress_set = 8'(8'hb0 + round);
+      flash_random(3, 25, 2, 100);
+      read_line("R2 stress setup", line_in_set(stress_set, 1));
+      read_line("R2 stress setup", line_in_set(stress_set, 2));
+      rready_low_cycles = random_range(20, 80);
+      for (int i = 0; i < 7; i++) begin
+        int tag = chance(60) ? random_range(1, 2) : random_range(3, 6);
+        send(line_burst("R2 stress", line_in_set(stress_set, tag), 5'(random_word()), random_range(0, 3)));
+      end
+      drain();
+    end
   endtask
 
   // R4: narrow, WRAP and joined bursts on misses
@@ -2024,6 +2028,20 @@ module yarra_xip_tb;
     wait_core(500);
     stop_traffic();
     resets_s2();
+    resets_keys_cleared();
+  endtask
+
+  // An APB reset clears the keys: ENABLE without loading them decrypts with zero keys
+  task automatic resets_keys_cleared();
+    flash_random(5, 20, 2, 100);
+    for (int i = 0; i < 4; i++)
+      read(line_burst("before key reset", fresh_line()));
+    pulse_apb_reset();
+    key1_now = '0;
+    key2_now = '0;
+    recover_apb_reset(key1_now, key2_now, 1'b0);
+    for (int i = 0; i < 6; i++)
+      read(line_burst("zero keys after APB reset", fresh_line(), 5'(8 * (i % 4)), 3));
   endtask
 
   // Reset start swept over an ENABLE write and the core's response, one core cycle at a time
@@ -2202,9 +2220,7 @@ module yarra_xip_tb;
       reg_read(addr, data);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Main
-  // ---------------------------------------------------------------------------------------------
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
