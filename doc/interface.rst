@@ -39,10 +39,12 @@ master should wait for the ready signal rather than count cycles after reset.
 A core reset alone clears the fill buffers, the AR and R queues and the LRU state, and abandons flash requests in
 flight. The flash controller and the bus matrix port must therefore be reset together with the core. The tags are
 not cleared by the reset. They are written invalid by the walk that every enable runs. If ENABLE is set when the
-core leaves reset, the core copies the keys again and re-enables by itself (see Enable and disable).
+core leaves reset, the core copies the keys again and re-enables by itself (see Enable and disable). Reads
+accepted meanwhile wait for ENABLED. If ENABLE is clear, they are answered with SLVERR.
 
 An APB reset alone clears CTRL, the keys and the APB side of every crossing. The core sees ENABLE fall and
-disables exactly as if software had cleared it.
+disables exactly as if software had cleared it. STATUS holds the core's state again before the first access
+after the reset is taken, so STATUS.ENABLED reads 1 while the core is still draining.
 
 AXI read port
 -------------
@@ -99,8 +101,9 @@ AXI read port
      - out, in
      - R handshake
 
-The handshakes follow AXI4. ``axi_arready`` is high whenever the core is out of reset and the AR queue, which
-holds four bursts, has room. Once ``axi_rvalid`` is high, the R outputs hold until the beat is taken.
+The handshakes follow AXI4. ``axi_arready`` is high whenever the core is out of reset and fewer than four
+bursts are waiting to be cut into lines. A burst leaves that queue when its last line has been offered for
+lookup, which is at the latest one cycle after its last beat has been taken. Once ``axi_rvalid`` is high, the R outputs hold until the beat is taken.
 
 Bursts are answered strictly in AR order, whatever their IDs. Every beat of a burst returns the whole 64-bit word
 of the line that contains the beat's address. Byte k of a line (address line_base + k) is in word k / 8 at bits
@@ -145,7 +148,7 @@ else in progress.
      - R handshake of the first beat of that block
      - 14
    * - Sequential miss rate
-     - Sustained reads of consecutive uncached lines, flash at full rate
+     - Sustained reads of consecutive uncached lines, flash beats back to back
      - Average interval between line completions on R
      - 22
 
@@ -206,6 +209,8 @@ outstanding request owns a fill-buffer entry. The block counts the beats itself.
 
 An error marks the AES block that holds the beat. Beats of that block return SLVERR, beats of the other block of
 the line stay OKAY, and a line with any error is not kept in the cache, so a later read asks the flash again.
+A read that reaches the lookup while the errored fill is still held for earlier readers may join it and then
+gets the same responses. Which of the two happens is free.
 
 APB registers
 -------------
@@ -264,7 +269,7 @@ The slave follows APB4 and has no wait states: ``apb_pready`` is high in every a
 
 Unused bits read 0. Word k of a key holds key bytes 4k to 4k+3, byte 4k+j in bits [8j+7:8j]. Key bytes are
 numbered as in FIPS 197, so the key 000102...0f of its Appendix C.1 has word 0 = 0x03020100. Key words honor
-``apb_pstrb`` byte by byte. A write to CTRL with ``apb_pstrb[0]`` low changes nothing.
+``apb_pstrb`` byte by byte. A write to CTRL with ``apb_pstrb[0]`` low changes nothing and is never refused.
 
 STATUS.ENABLED is set while the core is enabled, as seen through a synchronizer, so it follows CTRL.ENABLE
 some time later. STATUS.INVALIDATING is set from an INVALIDATE request until the core has finished it.
