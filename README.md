@@ -9,35 +9,49 @@ on IHP SG13G2 at 140 MHz.
 
 ![Placed layout, cells coloured by unit](doc/layout.png)
 
-The picture shows the placed design of run R2: decrypt engine red, fill buffers blue, tweak encryptor green,
+The picture shows the placed design of run R3: decrypt engine red, fill buffers blue, tweak encryptor green,
 AXI read unit orange, cache control purple, APB grey, logic shared between units yellow, SRAM macros light grey.
 
 **Status: not signed off.** The flow ends at placement. Clock tree, routing, GDS and the whole sign-off run are
-not built yet, so every check after placement is open.
+not built yet, so every check after placement is open and no `signoff run` without `--only` or `--early` has been
+made.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
+Figures come from commit 8179ce4 (RTL and flow) with the bench of commit 7e3d8d1. Timing is at placement with
+estimated parasitics and ideal clocks, before the clock tree.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 140 MHz (7.142 ns) | WNS -0.049 ns at placement, ideal clocks | R2, 013ca98 |
-| APB clock | 50 MHz | met at placement | R2, 013ca98 |
-| Hit latency, AR to first R beat | 5 cycles | 4 | bench `latency`, see below |
-| Miss latency, last ciphertext beat to R | 14 cycles | 13 | bench `latency`, see below |
-| Sustained sequential misses | 22 cycles per line | 22.0 | bench `workload`, see below |
-| Outline | 1.6:1, long edge north, 52% | 2116.80 x 1323.00 um, 51.5% at floorplan, 56.4% placed | R2, 013ca98 |
-| Size (estimate) | about 32,000 placed cells | 48,835 placed, 40,134 synthesized without ABC buffers | R1, R2 |
-| Static IR drop | 3% per rail | not measured | |
+| Core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 140 MHz (7.142 ns) | WNS +0.009 ns, TNS 0 | run R3 |
+| APB clock | 50 MHz | met (no failing endpoint) | run R3 |
+| Scan shift | 25 MHz | WNS +5.125 ns | run R3 |
 | Hold at the fast corner | met | not measured | |
-| Scan shift at 25 MHz | met | WNS +5.308 ns at placement | R2, 013ca98 |
+| Hit latency, AR to first R beat | 5 cycles | 4 | bench `latency` |
+| Miss latency, last ciphertext beat to R | 14 cycles | 13 | bench `latency` |
+| Sustained sequential misses | 22 cycles per line | 22.0 | bench `workload` |
+| Outline | 1.6:1, long edge north, 52% | 2116.80 x 1323.00 um, 51.6% at the floorplan, 56.3% placed | run R3 |
+| Pins | AXI and flash north in port order, the rest west | as specified (floorplan check) | run R3 |
+| Size (an estimate) | about 32,000 placed cells | 48,110 placed, 39,600 synthesized without ABC buffers | runs R1, R3 |
+| Static IR drop | 3% per rail | not measured | |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 10 of 10 runs pass, 99.1% lines, 98.6% branches, mutants 29 of 30 and 18 of 20 | `signoff run --only bench,coverage,mutants` |
+
+The cell count is well above the estimate, mostly because the decrypt engine and the tweak encryptor are
+larger than planned. ``SBOX_COLUMNS`` is 16 rather than 8 because at 8 an isolated sequential miss from a
+200 MB/s flash misses the 14-cycle latency (doc/design_review.rst, case S4). Eight columns would save about
+1,500 cells.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the protocol models (make model), the Python reference model,
-the whole RTL at full size, the self-checking testbench, constraints by mode, and the flow through placement on
-the planned floorplan with slow-corner timing within 5% of the period.
+Closed: the plan and interface (doc/), the protocol models (`make model`), the Python reference model, the whole
+RTL at full size, the self-checking testbench with coverage and mutants, constraints by mode, and the flow
+through placement on the planned floorplan with slow-corner setup timing met at placement.
 
-Open: clock tree synthesis, routing, GDS, the whole sign-off run, scan stitching, hold, IR drop, coverage, RTL
-freeze and the functional ECO. The limits in signoff/ are the specification's and none is relaxed.
+Open: clock tree synthesis (with the macros clocked early and free slots on the ECO's clock-gate leaves),
+routing, GDS, the whole sign-off run, scan stitching and its shift simulation, hold, IR drop, the four-state
+reset simulation, RTL freeze and the functional ECO. The decrypt engine's cells are spread over the corridor
+and the west pin channel (run R2), which the clock tree and routing will test. The limits in signoff/ are the
+specification's, and none is relaxed.
 
 ## Tools
 
