@@ -110,6 +110,14 @@ clock unless a test says otherwise. The AXI master and the flash model are reset
 integration requires. During a core reset ARREADY, RVALID, ``flash_req_valid`` and ``flash_rsp_ready`` must
 be low, also 0.1 ns after assertion, and PREADY likewise for the APB reset.
 
+The enable sequence is also checked by its length. After a core reset with ENABLE set, a burst sent 12 cycles
+after the release waits for the reset synchronizer (2 cycles), the ENABLE synchronizer, which is held in reset
+with the core (2), the key copy (1), the derivation of the last round key (10 rounds of the key expansion, one
+per cycle), the walk (256) and its own lookup (1). Its flash request must therefore come at least 272 core
+cycles after the release. The present design takes 279, and the run prints the figure on a ``NOTE enable
+length`` line. The burst is sent late because one sent at once can meet the core before it has seen ENABLE and
+be answered with SLVERR.
+
 Runs
 ----
 
@@ -146,11 +154,11 @@ Runs
    * - ``+test=review``
      - Directed sequences R1 (misses C and D in a full set around hits on B), R2 (hits pinned behind a stalled
        R with misses to their set, also in random orders), R4 (narrow INCR of 16 one-byte beats, WRAP at 0x18,
-       joined bursts on misses, one flash request each), S1, LRU in an idle set, R3 as data, R8 (an error on
+       joined bursts on misses, one flash request each), S1, LRU in an idle set, S6, R3 as data, R8 (an error on
        each beat position, a wrong last on each position, errors in both blocks; the block with the error
        returns SLVERR, the other OKAY, and the next read asks the flash again), R5 (key change with fills in
        flight, INVALIDATE with misses outstanding and S5, APB reset in mid-traffic) and S3
-     - R1, R2, R3, R4, R5, R8, S1, S3, S5
+     - R1, R2, R3, R4, R5, R8, S1, S3, S5, S6
    * - ``+test=errors``
      - Random traffic with persistent flash errors on a third of its lines and many joins, then unsupported
        requests between ordinary ones
@@ -158,9 +166,10 @@ Runs
    * - ``+test=resets``
      - In random traffic: core reset alone and APB reset alone, twice at the minimum length and once longer,
        and both together in four orders of assertion and release, twice each. An AR in the first cycle after each core reset and an
-       APB read in the first cycle after each APB reset. Then S2 at three points of the enable sequence, and an
-       enable with the keys left at their reset value (zero).
-     - R5, S2, resets
+       APB read in the first cycle after each APB reset. Then S2 at three points of the enable sequence, an
+       enable with the keys left at their reset value (zero), the length of the enable sequence after a core
+       reset, and S7.
+     - R5, S2, S7, resets
    * - ``+test=sweep``
      - The start of an APB reset, a core reset, or both, stepped one core cycle at a time over the ENABLE
        write and its crossing (36 cycles) and over the report of ENABLED (30 cycles before to 4 after), and
@@ -174,7 +183,7 @@ Runs
        while disabling, a second INVALIDATE), then enable, disable, key change and INVALIDATE in traffic
      - APB registers, S5
 
-The review findings are listed in doc/design_review.rst. S1 to S5 are:
+The review findings are listed in doc/design_review.rst. S1 to S7 are:
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +206,17 @@ The review findings are listed in doc/design_review.rst. S1 to S5 are:
    * - S5
      - A second INVALIDATE while the first is pending is refused with PSLVERR, and STATUS.INVALIDATING stays set
        until the walk is done.
+   * - S6
+     - Lines P and O in one set, both cached, P hit after O. With RREADY low for 150 cycles, an 8-beat narrow
+       burst on a cached line of another set fills the R buffer, then come a hit on O, a hit on P and a miss in
+       their set, so three hits are held. Four or five single-beat hits on O beforehand place the held hits in
+       either parity of pin slot. P must return its own data and still be cached afterwards (read again
+       without a flash request). Eight rounds, P in either way.
+   * - S7
+     - APB reset 0 to 3 APB cycles after STATUS.INVALIDATING was seen clear, then new keys, ENABLE, four cached
+       lines, new flash contents and INVALIDATE. Every read afterwards must be OKAY with the new contents and
+       must ask the flash again. This is the sequence where the APB request and the core's done flag disagree
+       after the reset.
 
 Figures
 -------
@@ -245,6 +265,9 @@ What is not checked
 Where the interface document leaves an order free, the bench accepts every allowed outcome. It does not check
 whether a second burst on a line hits, joins or waits, which lines of a straddling burst fall on either side of
 an enable change (except the bound in S3), or the way chosen under contention. LRU replacement is checked only
-in an idle set. The rule that ENABLED falls only after the cached lines looked up before the fall have been
-returned is not checked. The expected SLVERR on an errored block follows the line's latest fill, so one-shot
-errors are used only in directed sequences. FIXED bursts longer than 16 beats and scan are not exercised.
+in an idle set and, in S6, in a set with held hits. Narrow WRAP bursts whose window is smaller than a word
+(2 or 4 bytes) step only within one word, and every beat returns that whole word, so the byte order of their
+beats is not visible at the ports and is not checked. The rule that ENABLED falls only after the cached lines
+looked up before the fall have been returned is not checked. The expected SLVERR on an errored block follows the
+line's latest fill, so one-shot errors are used only in directed sequences. FIXED bursts longer than 16 beats
+and scan are not exercised.

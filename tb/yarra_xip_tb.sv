@@ -220,6 +220,7 @@ module yarra_xip_tb;
   realtime t_status_fresh = 0.0;
   realtime t_invalidate_fresh = 0.0;
   realtime t_core_release = -1.0;
+  longint core_release_cycle = 0;
   bit walk_after_core_reset = 1'b0;
   fill_c disable_fills[$];
   fill_c invalidate_fills[$];
@@ -341,6 +342,7 @@ module yarra_xip_tb;
   always @(posedge rst_core_n) begin
     if ($realtime > 0.0) begin
       t_core_release = $realtime;
+      core_release_cycle = core_cycle;
       enable_floor = epoch;
       walk_after_core_reset = ctrl_enable;
       if (invalidate_state != INV_IDLE)
@@ -1687,6 +1689,38 @@ module yarra_xip_tb;
   endtask
 
 
+  // S6: hits held behind a full R buffer keep their ways against a miss to their set. Four or five hits
+  // on O beforehand start the pins in either parity of slot and leave the way of O in the free slots.
+  task automatic review_pinned_ways();
+    flash_fixed(6, 7, 8, 9);
+    for (int round = 0; round < 8; round++) begin
+      bit [7:0] set_index = 8'(8'h48 + round);
+      bit [18:0] pinned = line_in_set(set_index, round % 2 == 0 ? 1 : 2);
+      bit [18:0] other = line_in_set(set_index, round % 2 == 0 ? 2 : 1);
+      bit [18:0] ahead = line_in_set(8'(8'h58 + round), 1);
+      int requests_before;
+      read_line("S6 setup", line_in_set(set_index, 1));
+      read_line("S6 setup", line_in_set(set_index, 2));
+      read_line("S6 setup", ahead);
+      for (int i = 0; i < 4 + (round / 2) % 2; i++)
+        send(line_burst("S6 pin slot shift", other, 5'(8 * (i % 4)), 0));
+      drain();
+
+      // Eight narrow beats on one line fill the R buffer with four and hold the first pin with the rest
+      rready_low_cycles = 150;
+      send(line_burst("S6 R buffer", ahead, 5'h00, 7, 2));
+      send(line_burst("S6 held hit O", other, 5'h18, 0));
+      send(line_burst("S6 held hit P", pinned, 5'h08, 1));
+      send(line_burst("S6 miss", line_in_set(set_index, 3 + round)));
+      drain();
+      requests_before = fill_count[pinned];
+      read(line_burst("S6 P again", pinned, 5'h10, 1));
+      if (fill_count[pinned] != requests_before)
+        report_error($sformatf("S6: line 0x%05h was replaced by a miss to its set while a queued burst had hit it",
+                               pinned));
+    end
+  endtask
+
   // R5: key change with fills in flight
   task automatic review_r5_keys();
     block_t key1 = random_key();
@@ -1894,6 +1928,7 @@ module yarra_xip_tb;
     review_r4();
     review_s1();
     review_lru();
+    review_pinned_ways();
     // R3 as data: WRAP 4 at 0x18 with back-to-back beats
     flash_fixed(8, 9, 10, 11);
     for (int i = 0; i < 4; i++)
@@ -2029,6 +2064,69 @@ module yarra_xip_tb;
     stop_traffic();
     resets_s2();
     resets_keys_cleared();
+    resets_enable_length();
+    resets_invalidate_after_reset();
+  endtask
+
+  // The enable sequence after a core reset: reset and ENABLE synchronizers, key copy, derivation of
+  // the last round key (ten key-expansion rounds) and the walk of 256 sets all come before the first
+  // lookup, and the request follows the lookup, so 2 + 2 + 1 + 10 + 256 + 1 cycles at least
+  task automatic resets_enable_length();
+    flash_fixed(6, 7, 8, 9);
+    for (int i = 0; i < 3; i++) begin
+      bit [18:0] line = fresh_line();
+      burst_c first;
+      int cycles;
+      wait_core(40);
+      // The burst is sent 12 cycles late, because one sent at once can meet the core before it has seen ENABLE
+      pulse_core_reset(4.0 + i);
+      wait_core(12);
+      first = line_burst("enable length", line);
+      read(first);
+      recover_core_reset();
+      if (!last_fill.exists(line)) begin
+        report_error($sformatf("enable length: line 0x%05h was not requested from flash", line));
+      end else begin
+        cycles = int'(last_fill[line].t_req - core_release_cycle);
+        $display("NOTE enable length: flash request %0d cycles after the core reset", cycles);
+        if (cycles < 272)
+          report_error($sformatf("enable length: flash request %0d cycles after the core reset, sooner than synchronizers, key copy, key derivation, walk and lookup (272)",
+                                 cycles));
+      end
+    end
+  endtask
+
+  // APB reset right after an INVALIDATE has completed. The reset clears the request on the APB side
+  // while the core still holds it as done, so the next INVALIDATE must still empty the cache.
+  task automatic resets_invalidate_after_reset();
+    flash_fixed(6, 7, 8, 9);
+    for (int delay = 0; delay < 4; delay++) begin
+      bit [18:0] lines[4];
+      wait_invalidated();
+      invalidate(1'b0);
+      #(delay * 20.0);
+      pulse_apb_reset();
+      key1_now = random_key();
+      key2_now = random_key();
+      recover_apb_reset(key1_now, key2_now);
+      wait_invalidated();
+
+      foreach (lines[k]) begin
+        lines[k] = fresh_line();
+        read_line("cached before invalidate", lines[k]);
+      end
+      invalidate();
+      foreach (lines[k]) begin
+        burst_c b = line_burst("read after invalidate", lines[k], 5'(8 * k), 3);
+        int requests_before = fill_count[lines[k]];
+        read(b);
+        if (fill_count[lines[k]] != requests_before + 1)
+          report_error($sformatf("invalidate after APB reset: line 0x%05h returned without a new flash request", lines[k]));
+        foreach (b.resp_log[n])
+          if (b.resp_log[n] != RESP_OKAY)
+            report_error($sformatf("invalidate after APB reset: %s beat %0d returned %0d", b.describe(), n, b.resp_log[n]));
+      end
+    end
   endtask
 
   // An APB reset clears the keys: ENABLE without loading them decrypts with zero keys
