@@ -18,7 +18,7 @@ made.
 
 ## Targets and results
 
-Figures come from commit 8179ce4 (RTL and flow) with the bench of commit 7e3d8d1. Timing is at placement with
+Figures come from commit 8179ce4 (RTL and flow) with the bench of commit 11578a7. Timing is at placement with
 estimated parasitics and ideal clocks, before the clock tree.
 
 | Target | Limit | Measured | Source |
@@ -34,7 +34,7 @@ estimated parasitics and ideal clocks, before the clock tree.
 | Pins | AXI and flash north in port order, the rest west | as specified (floorplan check) | run R3 |
 | Size (an estimate) | about 32,000 placed cells | 48,110 placed, 39,600 synthesized without ABC buffers | runs R1, R3 |
 | Static IR drop | 3% per rail | not measured | |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 10 of 10 runs pass, 99.1% lines, 98.6% branches, mutants 29 of 30 and 18 of 20 | `signoff run --only bench,coverage,mutants` |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 10 of 10 runs pass, 99.2% lines, 98.7% branches, mutants 29 of 30 and 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the bench below |
 
 The cell count is well above the estimate, mostly because the decrypt engine and the tweak encryptor are
 larger than planned. ``SBOX_COLUMNS`` is 16 rather than 8 because at 8 an isolated sequential miss from a
@@ -49,7 +49,9 @@ through placement on the planned floorplan with slow-corner setup timing met at 
 
 Open: clock tree synthesis (with the macros clocked early and free slots on the ECO's clock-gate leaves),
 routing, GDS, the whole sign-off run, scan stitching and its shift simulation, hold, IR drop, the four-state
-reset simulation, RTL freeze and the functional ECO. The decrypt engine's cells are spread over the corridor
+reset simulation, RTL freeze and the functional ECO. Two mutants survive: one in the splitter's WRAP mask that
+is argued, not proved, to change no port (doc/test_plan.rst), and one in the pin lookup of cache control for
+which a directed test (S6) was written but does not yet catch it. The decrypt engine's cells are spread over the corridor
 and the west pin channel (run R2), which the clock tree and routing will test. The limits in signoff/ are the
 specification's, and none is relaxed.
 
