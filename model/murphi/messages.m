@@ -132,7 +132,7 @@ var
   covered: boolean;
 
 
--- helpers
+-- functions
 
 function set_of(line: line_t): set_t;
 begin
