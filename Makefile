@@ -3,13 +3,14 @@
 SIGNOFF_CONFIG := signoff/yarra_xip.toml
 THREADS ?= 8
 
-.PHONY: all ci test-model signoff final picture
+.PHONY: all ci test-model signoff picture
 
 all: signoff
 
 -include flow/flow.mk
 -include tb/tb.mk
 -include model/model.mk
+-include checks/*.mk
 
 # Checks that run on every landing
 ci: test-model
@@ -21,13 +22,8 @@ test-model:
 	python3 -m pytest -q model
 
 # Whole sign-off from a clean checkout
-signoff: final
+signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-
-# The stages after placement (clock tree, routing, GDS) are not in the flow yet
-final:
-	@echo "final: the flow ends at placement; clock tree, routing and GDS stages are not built yet" >&2
-	@false
 
 # Layout picture of the placed design, cells coloured by unit (doc/layout.png)
 picture: place

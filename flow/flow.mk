@@ -66,7 +66,8 @@ define synth_record
   tail -1 $(FLOW_OUT)/reports/synth_cells.tsv
 endef
 
-.PHONY: synth floorplan scan_replace pdn place check_place check_floorplan clean_flow
+.PHONY: synth floorplan scan_replace pdn place check_place check_floorplan clean_flow \
+  stitch cts cts_repair grt route final gds
 
 synth:
 	$(call flow_stage,1_synth,$(FLOW_SOURCES) $(FLOW_CONFIG),$(FLOW_OUT)/1_synth.odb,\
@@ -91,6 +92,37 @@ pdn: scan_replace
 place: pdn
 	$(call flow_stage,3_place,$(FLOW_OUT)/2_3_pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC),$(FLOW_OUT)/3_place.odb,\
 	  $(call flow_tcl,3_place,$(FLOW_SCRIPTS)/place.tcl,$(PLACE_ENV)),$(PLACE_ENV))
+
+stitch: place
+	$(call flow_stage,4_1_stitch,$(FLOW_OUT)/3_place.odb $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC),$(FLOW_OUT)/4_1_stitch.odb,\
+	  $(call flow_tcl,4_1_stitch,$(FLOW_SCRIPTS)/scan_stitch.tcl,$(PLACE_ENV)),$(PLACE_ENV))
+
+cts: stitch
+	$(call flow_stage,4_2_cts,$(FLOW_OUT)/4_1_stitch.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC),$(FLOW_OUT)/4_2_cts.odb,\
+	  $(call flow_tcl,4_2_cts,$(FLOW_SCRIPTS)/cts.tcl))
+
+cts_repair: cts
+	$(call flow_stage,4_3_repair,$(FLOW_OUT)/4_2_cts.odb $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC),$(FLOW_OUT)/4_cts.odb,\
+	  $(call flow_tcl,4_3_repair,$(FLOW_SCRIPTS)/cts_repair.tcl))
+
+grt: cts_repair
+	$(call flow_stage,5_1_grt,$(FLOW_OUT)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC),$(FLOW_OUT)/5_1_grt.odb,\
+	  $(call flow_tcl,5_1_grt,$(FLOW_SCRIPTS)/global_route.tcl))
+
+route: grt
+	$(call flow_stage,5_2_route,$(FLOW_OUT)/5_1_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/5_2_route.odb,\
+	  $(call flow_tcl,5_2_route,$(FLOW_SCRIPTS)/detail_route.tcl))
+
+final: route
+	$(call flow_stage,6_final,$(FLOW_OUT)/5_2_route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/6_final.odb,\
+	  $(call flow_tcl,6_final,$(FLOW_SCRIPTS)/final.tcl))
+
+# GDS by the ORFS merge step, which streams the DEF with the kit's cell and SRAM layouts
+gds: final
+	$(call flow_stage,6_gds,$(FLOW_OUT)/6_final.def $(FLOW_CONFIG),$(FLOW_OUT)/6_final.gds,\
+	  mkdir -p $(ORFS_WORK)/results && cp $(FLOW_OUT)/6_final.def $(ORFS_WORK)/results/6_final.def && \
+	  $(ORFS) do-gds > $(FLOW_OUT)/logs/6_gds.log 2>&1 && \
+	  cp $(ORFS_WORK)/results/6_final.gds $(FLOW_OUT)/6_final.gds)
 
 # Placed-design check in both modes, with scan_en held as sign-off holds it
 check_place: place

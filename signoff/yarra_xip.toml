@@ -1,9 +1,13 @@
-include = "signoff/yarra_xip.limits.toml"
+include = ["signoff/yarra_xip.limits.toml", "signoff/yarra_xip.feed.toml"]
 design = "design.json"
+
+# The layout stage that the layout checks read; 6_final at sign-off
+[vars]
+stage = "6_final"
 
 [files]
 synth = "build/yarra_xip/1_synth.v"
-odb = "build/yarra_xip/6_final.odb"
+odb = "build/yarra_xip/$stage.odb"
 gds = "build/yarra_xip/6_final.gds"
 
 [[macro]]
@@ -27,3 +31,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its mux-D scan twin before the power grid and stitches the chains after placement"
+
+# Crossings between clk_apb and clk_core, and the asynchronous resets
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_regs.ctrl_enable", "apb_regs.invalidate_request", "cache_ctrl.core_enabled", "cache_ctrl.invalidate_done"]
+reason = "single-bit level and toggle, each through a two-flop sync_bit in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_regs.key_byte[*].key2_value"]
+to = ["tweak_encrypt.key_copy"]
+reason = "the tweak key is held while ENABLE is 0 and copied under a gate that the synchronized ENABLE opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_regs.key_byte[*].key1_value"]
+to = ["decrypt_engine.k10", "decrypt_engine.round_key"]
+reason = "the data key is held while ENABLE is 0 and read by the key schedule only after the synchronized ENABLE starts it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["core_reset_sync.first_stage", "core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asserted asynchronously, released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_apb_n"]
+to = ["apb_reset_sync.first_stage", "apb_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asserted asynchronously, released through reset_sync"

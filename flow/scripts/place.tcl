@@ -39,8 +39,12 @@ global_placement -density $density -timing_driven -routability_driven
 flow_write 3_1_global.odb
 
 # Electrical repair
+# The resizer leaves nets under case analysis alone, so scan_en is freed for
+# this step to get its buffer tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 flow_write 3_2_repair.odb
 
 # Detailed placement

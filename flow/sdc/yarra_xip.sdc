@@ -53,10 +53,20 @@ set axi_outputs [get_ports {axi_arready axi_rid* axi_rdata* axi_rresp* axi_rlast
 set flash_inputs [get_ports {flash_req_ready flash_rsp_valid flash_rsp_data* flash_rsp_last flash_rsp_error}]
 set flash_outputs [get_ports {flash_req_valid flash_req_line* flash_rsp_ready}]
 set core_inputs [get_ports {rst_core_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set apb_test_inputs [get_ports {scan_in[8]}]
+
+# In functional mode rst_apb_n is asynchronous and bounded by the 7 ns
+# maximum delay below, which counts its input delay too. Its 30% budget is
+# therefore taken from clk_core, because 30% of clk_apb (6 ns) and the tree's
+# latency would use up the whole 7 ns before the port's own buffer.
+if {$mode eq "func"} {
+  lappend core_inputs {*}[get_ports rst_apb_n]
+} else {
+  lappend apb_test_inputs {*}[get_ports rst_apb_n]
+}
 set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set apb_test_inputs [get_ports {rst_apb_n scan_in[8]}]
 set apb_test_outputs [get_ports {scan_out[8]}]
 
 # Drivers and loads

@@ -1,0 +1,45 @@
+# Timing repair on the built clock trees
+
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+flow_load 4_2_cts.odb
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+
+proc timing_summary {label} {
+  foreach corner {slow fast} {
+    puts [format "%s, %s corner: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
+      $label $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
+
+estimate_parasitics -placement
+timing_summary "Before repair"
+
+# Electrical repair of the new wiring
+repair_design
+
+# Setup
+# scan_en is held at 0 here as in functional sign-off, so that repair works
+# on the functional paths and not on the scan enable tree.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -setup_margin 0.02
+detailed_placement
+estimate_parasitics -placement
+timing_summary "After setup repair"
+
+# Hold
+# With scan_en free the same session also sees every shift path from a Q to
+# the next scan data pin, so one pass mends hold in both modes.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+timing_summary "After hold repair, functional"
+
+optimize_mirroring
+check_placement -verbose
+global_connect
+flow_write 4_cts.odb

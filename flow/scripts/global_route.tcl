@@ -1,0 +1,119 @@
+# Antenna protection at the SRAMs, global routing and repair on routed parasitics
+
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+flow_load 4_cts.odb
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(FLOW_BUILD)/reports
+
+proc timing_summary {label} {
+  foreach corner {slow fast} {
+    puts [format "%s, %s corner: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
+      $label $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
+
+# SRAM antenna diodes
+# The SRAM abstracts carry no antenna data, so check_antennas can't see
+# the gates inside the macros or the long wires from their outputs. A diode
+# goes beside each SRAM input pin and beside each gate that an SRAM output
+# drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode_master diodes
+  set diode [odb::dbInst_create $block $diode_master "sram_antenna_$diodes"]
+  incr diodes
+  $diode setLocation [expr {int($x)}] [expr {int($y)}]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+        set y [expr {[$macro_box yMin] - 14 * $dbu}]
+      } else {
+        set y [expr {[$macro_box yMax] + 11 * $dbu}]
+      }
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "SRAM antenna diodes: $diodes"
+detailed_placement
+global_connect
+
+# Routing layers and capacity
+# Metal2 carries most pin access, so the router gets only a third of its
+# tracks, and half of Metal3, for a quicker detailed route.
+set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_SIGNAL_LAYERS)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Global routing
+proc route_with_report {name args} {
+  set report $::env(FLOW_BUILD)/reports/$name.rpt
+  file delete $report
+  global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report {*}$args
+  if {[file exists $report] && [file size $report]} {
+    puts "FAIL: global routing overflows, see $report"
+    return 0
+  }
+  return 1
+}
+set_case_analysis 0 [get_ports scan_en]
+pin_access
+set routed [route_with_report 5_congestion -verbose]
+estimate_parasitics -global_routing
+timing_summary "Global route"
+
+# Repair on routed parasitics
+if {$routed} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_congestion_design.rpt
+
+  estimate_parasitics -global_routing
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -repair_tns 100 -setup_margin 0.02
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.05 -repair_tns 100
+  set_case_analysis 0 [get_ports scan_en]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_congestion_timing.rpt
+  estimate_parasitics -global_routing
+  timing_summary "Global route after repair"
+
+  # Antennas
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  check_antennas -report_file $reports/5_antennas.txt
+  global_connect
+}
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 3 -corner slow > $reports/5_timing_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 3 -corner fast > $reports/5_timing_hold.txt
+flow_write 5_1_grt.odb
+if {!$routed} { exit 1 }
