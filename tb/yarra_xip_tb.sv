@@ -1721,6 +1721,61 @@ module yarra_xip_tb;
     end
   endtask
 
+  // S6 at every queue position. The hit order that decides which queued entry sits where is not visible at
+  // the ports, so each round starts from a core reset and adds zero to three single-beat hits on Q before
+  // the held hits. X and Y share a set, Q is in another, and the three held hits come in all six orders.
+  task automatic review_pinned_positions();
+    flash_fixed(6, 7, 8, 9);
+    for (int round = 0; round < 24; round++) begin
+      bit [7:0] set_index = 8'(8'h68 + round);
+      bit [18:0] x = line_in_set(set_index, 1);
+      bit [18:0] y = line_in_set(set_index, 2);
+      bit [18:0] q = line_in_set(8'(8'h88 + round), 1);
+      bit [18:0] held [3];
+      bit [18:0] kept;
+      int requests_before;
+
+      case (round / 4)
+        0: held = '{x, y, q};
+        1: held = '{y, x, q};
+        2: held = '{x, q, y};
+        3: held = '{y, q, x};
+        4: held = '{q, x, y};
+        default: held = '{q, y, x};
+      endcase
+
+      // Of X and Y, the one hit last is the one to keep
+      kept = x;
+      foreach (held[i])
+        if (held[i] == x || held[i] == y)
+          kept = held[i];
+
+      drain();
+      wait_core(20);
+      pulse_core_reset();
+      recover_core_reset();
+      read_line("S6 positions setup", x);
+      read_line("S6 positions setup", y);
+      read_line("S6 positions setup", q);
+      for (int i = 0; i < round % 4; i++)
+        send(line_burst("S6 positions shift", q, 5'(8 * i), 0));
+      drain();
+
+      // The first held burst has eight narrow beats: four fill the R buffer and four keep it queued
+      rready_low_cycles = 150;
+      send(line_burst("S6 positions held 1", held[0], 5'h00, 7, 2));
+      send(line_burst("S6 positions held 2", held[1], 5'h18, 0));
+      send(line_burst("S6 positions held 3", held[2], 5'h08, 1));
+      send(line_burst("S6 positions miss", line_in_set(set_index, 3)));
+      drain();
+
+      requests_before = fill_count[kept];
+      read(line_burst("S6 positions kept", kept, 5'h10, 1));
+      if (fill_count[kept] != requests_before)
+        report_error($sformatf("S6 positions: line 0x%05h, hit last before a miss to its set, was replaced", kept));
+    end
+  endtask
+
   // R5: key change with fills in flight
   task automatic review_r5_keys();
     block_t key1 = random_key();
@@ -1929,6 +1984,7 @@ module yarra_xip_tb;
     review_s1();
     review_lru();
     review_pinned_ways();
+    review_pinned_positions();
     // R3 as data: WRAP 4 at 0x18 with back-to-back beats
     flash_fixed(8, 9, 10, 11);
     for (int i = 0; i < 4; i++)
