@@ -2,9 +2,9 @@ Yarra-XIP test plan
 ===================
 
 The top-level testbench (``tb/yarra_xip_tb.sv``) drives Yarra-XIP through its AXI, flash and APB ports and
-checks every response against the interface document (doc/interface.rst). It was written from that document
-alone, without the RTL. Each run is chosen by ``+test=NAME`` (and ``+seed=N``), takes the core clock period
-from ``+period_ns``, and ends with a summary and one final line, ``BENCH PASS`` or ``BENCH FAIL``. Every
+checks every response against the interface document (doc/interface.rst). It was first written from that
+document alone, without the RTL. Each run is chosen by ``+test=NAME`` (and ``+seed=N``), takes the core clock
+period from ``+period_ns``, and ends with a summary and one final line, ``BENCH PASS`` or ``BENCH FAIL``. Every
 mismatch prints the time, the burst, the beat, what was expected and what came.
 
 How the bench works
@@ -157,7 +157,8 @@ Runs
        joined bursts on misses, one flash request each), S1, LRU in an idle set, S6, R3 as data, R8 (an error on
        each beat position, a wrong last on each position, errors in both blocks; the block with the error
        returns SLVERR, the other OKAY, and the next read asks the flash again), R5 (key change with fills in
-       flight, INVALIDATE with misses outstanding and S5, APB reset in mid-traffic) and S3
+       flight, INVALIDATE with misses outstanding and S5, APB reset in mid-traffic) and S3. S6 is followed by S6 at
+       every queue position (below).
      - R1, R2, R3, R4, R5, R8, S1, S3, S5, S6
    * - ``+test=errors``
      - Random traffic with persistent flash errors on a third of its lines and many joins, then unsupported
@@ -209,14 +210,34 @@ The review findings are listed in doc/design_review.rst. S1 to S7 are:
    * - S6
      - Lines P and O in one set, both cached, P hit after O. With RREADY low for 150 cycles, an 8-beat narrow
        burst on a cached line of another set fills the R buffer, then come a hit on O, a hit on P and a miss in
-       their set, so three hits are held. Four or five single-beat hits on O beforehand place the held hits in
-       either parity of pin slot. P must return its own data and still be cached afterwards (read again
-       without a flash request). Eight rounds, P in either way.
+       their set, so three hits are held. P must return its own data and still be cached afterwards (read again
+       without a flash request). Eight rounds, P in either way, each after four or five single-beat hits on O.
+       These hits were meant to move the held hits between pin slots, but every round ends with them at the
+       same slot parity.
    * - S7
      - APB reset 0 to 3 APB cycles after STATUS.INVALIDATING was seen clear, then new keys, ENABLE, four cached
        lines, new flash contents and INVALIDATE. Every read afterwards must be OKAY with the new contents and
        must ask the flash again. This is the sequence where the APB request and the core's done flag disagree
        after the reset.
+
+S6 at every queue position
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Which slot of the pin queue a held hit occupies is not visible at the ports, so the review run repeats S6 from a
+known start. Each of its 24 rounds begins with a core reset and fills lines X and Y of one set and Q of another.
+Zero to three single-beat hits on Q then move the later held hits along the queue of four. With RREADY low for
+150 cycles, three held hits on X, Y and Q follow in one of their six orders, and after them a miss to the set of
+X and Y. The first held burst has eight narrow beats, so four of them fill the R buffer and the burst stays
+queued with the rest. The 24 rounds are the six orders at each of the four starting positions, and the
+scoreboard checks every beat as usual.
+
+At the end of a round, the line of X and Y that was hit last is read again and must not cause a flash request.
+That line is the most recently used in its set and the last of the two to be released by R, so the interface
+document leaves the miss only the other way. The sequence is the task ``review_pinned_positions`` in
+``tb/yarra_xip_tb.sv``.
+
+This part catches a mutant in ``cache_ctrl`` that reads the way check of the third queued hit from the wrong slot
+(the ``pin_way`` index). The eight S6 rounds above let it through.
 
 Figures
 -------
@@ -251,13 +272,173 @@ progress, as the interface document defines them.
 
 The bench fails the run when a figure is over its limit.
 
+Coverage and mutants
+--------------------
+
+The sign-off ``coverage`` and ``mutants`` checks run every bench run on the RTL. Their results on the present
+bench are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - Line coverage
+     - 862 of 869 (99.2%)
+     - 90%
+   * - Branch coverage
+     - 370 of 375 (98.7%)
+     - 90%
+   * - Mutants, all modules (default seed)
+     - 29 of 30 caught
+     - 26 of 30
+   * - Mutants, control logic (default seed)
+     - 20 of 20 caught
+     - 14 of 20
+
+These lines and branches are not reached:
+
+* the default arms of the two state machines in ``cache_ctrl`` (the main one and the invalidate one),
+* the restart in ``cache_ctrl`` when the invalidate request toggles while the walk is running,
+* the default arm of the round constant (``rcon``) case in ``decrypt_engine``,
+* the ``scan_mode`` arm of ``reset_sync``. The bench runs in functional mode only. The arm is exercised at gate
+  level by the scan shift check below.
+
+The surviving mutant
+~~~~~~~~~~~~~~~~~~~~
+
+The one survivor holds ``split_block_mask[2]`` in ``axi_read`` at 1 on the hold path of its ``split_load`` mux.
+We have argued that it changes no port, but we have not proved it, and no formal proof was run.
+
+The bit is still loaded correctly with each burst. The mutant turns it to 1 at the first clock edge without a
+load, and it stays 1 until the next burst is loaded. Its only reader is ``segment_mask`` for WRAP bursts, which
+feeds nothing but ``step_offset()``. That function steps the offset bits inside the mask and keeps every other
+bit from the start offset. For each kind of burst:
+
+* A legal WRAP of 8 bytes or more has a power-of-two window, and its mask (the window size minus one) already
+  has bit 2 set.
+* A legal WRAP of 2 or 4 bytes has the mask 0b001 or 0b011, which becomes 0b101 or 0b111. Bits [4:3] lie outside
+  both masks, so ``step_offset()`` takes them from the start offset at every step. The word index is therefore
+  unchanged, and so are every read address and every returned word.
+* INCR and FIXED bursts do not use the mask.
+* A WRAP of an unsupported length is resolved as ERROR when it is queued and returns SLVERR beats with zero data.
+
+The beat count, RLAST, RID and RRESP do not depend on the mask. No port changes, and the narrow WRAP bursts of
+the random runs pass with the mutant in place.
+
+Gate-level and layout checks
+----------------------------
+
+Three checks of our own cover what the bench and the sign-off tool do not. Each was run once on a bad input and
+failed, and each target has a self-test that repeats this (table below). Results for a netlist or layout are
+recorded with its run in ``runs/`` and summarized in the README.
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift`` (``checks/scan/scan_shift.py``) first traces the nine chains in the netlist, from each
+``scan_in`` bit through SCD pins, buffers, inverters and scan flops to ``scan_out``. It fails on a scan flop in
+no chain, a chain that breaks, forks or loops, a chain with mixed clocks, and a chain on the wrong clock
+(chains 0 to 7 on ``clk_core``, chain 8 on ``clk_apb``). Icarus then shifts a random stream through all nine
+chains at a 40 ns period with ``scan_en`` and ``scan_mode`` high and both resets inactive. Every ``scan_out``
+bit is compared with the bit sent into its chain exactly the chain's length earlier.
+
+The netlist runs on the kit's cell models, with 10 ps added on every flop output in a copy under ``build/``.
+Without it the models switch Q in the same time step as the clock, so a flop behind a deeper branch of the
+clock tree takes its neighbour's new value and the chain loses bits.
+
+On its first run on the stitched netlist, the check found a flop in no chain. Setup repair at placement had
+sized it up to ``sdfrbpq_2``, and the stitch script had left it out. The stitch script in the flow was fixed.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``make xstate`` (``checks/xstate``) simulates the netlist in Icarus with four-state values, starting from X.
+Both resets are held for their minimum length of four cycles of their own clock, in two orders. In the first,
+both are asserted at power-up and the core leaves reset first. In the second, the APB reset comes first and
+the core runs from X for 100 ns before its own reset, which ends later. The clocks run at 7.142 ns
+(``clk_core``) and 20 ns (``clk_apb``), and every other input is idle. From eight APB cycles after the later
+release, these control outputs are sampled at 400 falling ``clk_core`` edges and must never be X or Z:
+``axi_arready``, ``axi_rvalid``, ``axi_rlast``, ``axi_rresp``, ``flash_req_valid``, ``flash_rsp_ready``,
+``apb_pready`` and ``apb_pslverr``. The data outputs (``axi_rid``, ``axi_rdata``, ``flash_req_line``,
+``apb_prdata`` and ``scan_out``) carry meaning only with their valid or in a read access, so they are printed
+but not judged.
+
+Layout checks
+~~~~~~~~~~~~~
+
+``make check-layout`` runs the scripts in ``checks/layout``, which are described with their inputs in
+``checks/layout/README.rst``. They cover four points:
+
+* The final GDS has no shape, label or pin on TopMetal2 or TopVia2, which belong to the chip.
+* Every leaf net under the CTRL gate, the tweak encryptor's key-copy gate and each fill-buffer entry's gate has
+  at most 7 sinks, and no clock leaf has more than 8 (design review, R6).
+* The clock insertion delay, the skew and the SRAMs' offset from the registers' mean arrival are reported for
+  each corner. The check fails when a corner can't be read or the database has no clock tree.
+* IR feed points are written where the block's TopMetal1 stripes cross the chip's TopMetal2 straps. We assume a
+  VDD and VSS pair of straps every 100 um until the chip fixes the real pitch.
+
+Bad inputs
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - Bad input
+     - Seen to fail with
+   * - ``scan-shift-selftest``
+     - the SCD pin of one flop in chain 3 moved to its predecessor's scan data
+     - chain 3 forks (trace)
+   * -
+     - one flop of chain 3 moved to ``clk_apb``
+     - chain 3 mixes clocks (trace)
+   * -
+     - the RESET_B pin of one flop in chain 3 tied to 0
+     - 266 mismatches on chain 3 (shift)
+   * - ``xstate-selftest``
+     - the RESET_B pin of the flop behind ``apb_pready`` tied to X
+     - ``apb_pready`` X in both orders
+   * - ``check-layout-selftest``
+     - the kit's 256x16 SRAM GDS with a box, and again with a label, added on TopMetal2
+     - shapes on the chip's layers
+   * -
+     - the placed database, which has no clock tree
+     - leaves over 8 loads, and no clock tree for the figures
+   * -
+     - the clock tree database with one leaf under an entry gate loaded to 8
+     - leaf over 7
+   * -
+     - a missing GDS, a missing SPEF, and the floorplan database, which has no supply nets
+     - file does not exist, cannot read file, no net VDD
+
 Running
 -------
 
 ``make bench`` builds the bench with Verilator under ``build/tb/`` and runs every entry of the ``bench`` key of
 ``design.json``. ``make bench-NAME`` runs the entries of ``+test=NAME``. Logs go to ``build/tb/logs/``. The bench
 build uses ``tb/models/sg13g2_slgcp_1.v``, a behavioral model of the clock-gate cell, and the kit's functional
-SRAM models. All ten runs take about 2.5 s together on one thread.
+SRAM models. All ten runs take a few seconds together on one thread.
+
+Coverage and mutants come from ``signoff run signoff/yarra_xip.toml --only coverage,mutants``. The gate-level
+checks read ``build/yarra_xip/6_final.v`` (set ``GATE_NETLIST`` for another netlist) and log to
+``build/checks/scan/`` and ``build/checks/xstate/``. The layout checks log to ``build/checks/layout/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Runs
+   * - ``make scan-shift``
+     - chain trace and shift simulation of the netlist
+   * - ``make xstate``
+     - four-state reset simulation of the netlist, both orders
+   * - ``make check-layout``
+     - TopMetal2, clock leaves, clock figures and feed points
+   * - ``make scan-shift-selftest``, ``make xstate-selftest``, ``make check-layout-selftest``
+     - each check on its bad inputs, which must fail
 
 What is not checked
 -------------------
@@ -270,4 +451,9 @@ in an idle set and, in S6, in a set with held hits. Narrow WRAP bursts whose win
 beats is not visible at the ports and is not checked. The rule that ENABLED falls only after the cached lines
 looked up before the fall have been returned is not checked. The expected SLVERR on an errored block follows the
 line's latest fill, so one-shot errors are used only in directed sequences. FIXED bursts longer than 16 beats
-and scan are not exercised.
+are not exercised.
+
+The bench does not exercise scan. Shift is checked at gate level, but capture is not checked by any test. The
+surviving mutant is argued above, not proved. The four-state check keeps every input idle, so the SRAMs are
+never read, and the kit's SRAM model ignores X on MEN and WEN. An X on a macro's enable would therefore not be
+seen.
