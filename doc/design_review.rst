@@ -52,9 +52,9 @@ severity, the change made, and the test or run that covers it. Bench runs are de
      - The functional ECO must hang new flops on existing clock-gate leaves, but leaves packed to the fanout
        limit of 8 have no room.
      - serious
-     - The clock tree leaves at most 7 sinks on the leaf nets under the CTRL gate, the core key-copy gate and each
-       fill-buffer entry's gate.
-     - flow check after clock tree synthesis (not built yet)
+     - The clock tree leaves at most 7 sinks on every leaf net (the tree builder's cluster size), so the leaves
+       under the CTRL gate, the core key-copy gate and each fill-buffer entry's gate all have a free place.
+     - ``make check-leaves`` on the database after the tree
    * - R7
      - A flash answering in 5 cycles gives a miss latency of 28 cycles, because the tweak is not ready.
      - moderate
