@@ -102,7 +102,7 @@ cts: stitch
 	  $(call flow_tcl,4_2_cts,$(FLOW_SCRIPTS)/cts.tcl))
 
 cts_repair: cts
-	$(call flow_stage,4_3_repair,$(FLOW_OUT)/4_2_cts.odb $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC),$(FLOW_OUT)/4_cts.odb,\
+	$(call flow_stage,4_3_repair,$(FLOW_OUT)/4_2_cts.odb $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/channel_buffers.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC),$(FLOW_OUT)/4_cts.odb,\
 	  $(call flow_tcl,4_3_repair,$(FLOW_SCRIPTS)/cts_repair.tcl))
 
 grt: cts_repair
@@ -111,7 +111,7 @@ grt: cts_repair
 
 route: grt
 	$(call flow_stage,5_2_route,$(FLOW_OUT)/5_1_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/5_2_route.odb,\
-	  $(call flow_tcl,5_2_route,$(FLOW_SCRIPTS)/detail_route.tcl))
+	  $(call flow_tcl,5_2_route,$(FLOW_SCRIPTS)/detail_route.tcl,ROUTE_THREADS=12),ROUTE_THREADS=12)
 
 final: route
 	$(call flow_stage,6_final,$(FLOW_OUT)/5_2_route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/6_final.odb,\

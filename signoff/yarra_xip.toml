@@ -32,6 +32,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its mux-D scan twin before the power grid and stitches the chains after placement"
 
+# Outputs that are constant by definition
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[2]", "apb_prdata[3]", "apb_prdata[4]", "apb_prdata[5]", "apb_prdata[6]", "apb_prdata[7]", "apb_prdata[8]", "apb_prdata[9]", "apb_prdata[10]", "apb_prdata[11]", "apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]", "apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "reserved register bits read as zero; no register has a field above bit 1"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, never EXOKAY or DECERR"
+
 # Crossings between clk_apb and clk_core, and the asynchronous resets
 
 [[crossing]]

@@ -14,6 +14,12 @@ proc timing_summary {label} {
   }
 }
 
+# Nets between SRAM pin channels
+source [file join [file dirname [info script]] channel_buffers.tcl]
+channel_buffers
+detailed_placement
+global_connect
+
 estimate_parasitics -placement
 timing_summary "Before repair"
 

@@ -60,19 +60,21 @@ detailed_placement
 global_connect
 
 # Routing layers and capacity
-# Metal2 carries most pin access, so the router gets only a third of its
-# tracks, and half of Metal3, for a quicker detailed route.
+# Metal2 and Metal3 carry most pin access, so the global router leaves part
+# of their tracks to the detailed router. The channel mouths, where some 300
+# nets of each SRAM pin channel turn into the corridor, overflowed with half
+# of Metal3 held back.
 set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_SIGNAL_LAYERS)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 # Global routing
 proc route_with_report {name args} {
   set report $::env(FLOW_BUILD)/reports/$name.rpt
   file delete $report
-  global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report {*}$args
+  global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $report {*}$args
   if {[file exists $report] && [file size $report]} {
     puts "FAIL: global routing overflows, see $report"
     return 0

@@ -6,11 +6,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Scan flops by clock domain
+# Setup repair at placement may have sized some of them up (sdfrbpq_2).
 set domains {}
 foreach clock {clk_core clk_apb} {
   foreach register [all_registers -clock $clock -edge_triggered] {
     set inst [sta::sta_to_db_inst $register]
-    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+    if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
       dict lappend domains $clock $inst
       set domain_of([$inst getName]) $clock
     }
@@ -18,7 +19,7 @@ foreach clock {clk_core clk_apb} {
 }
 set unassigned 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" && ![info exists domain_of([$inst getName])]} {
+  if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] && ![info exists domain_of([$inst getName])]} {
     puts "FAIL: scan flop [$inst getName] is on neither clock"
     incr unassigned
   }
@@ -32,7 +33,7 @@ proc driven_flop {inst} {
   set net [[$inst findITerm Q] getNet]
   set flops {}
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdfrbpq_* [[[$iterm getInst] getMaster] getName]]} {
       lappend flops [$iterm getInst]
     }
   }
@@ -43,7 +44,7 @@ proc driven_flop {inst} {
 }
 set second_of {}
 foreach inst [$block getInsts] {
-  if {[string match *first_stage* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+  if {[string match *first_stage* [$inst getName]] && [string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
     dict set second_of [$inst getName] [driven_flop $inst]
   }
 }
@@ -167,6 +168,12 @@ set stitched 0
 foreach chain $chains { incr stitched [llength $chain] }
 set all_flops [expr {[llength [dict get $domains clk_core]] + [llength [dict get $domains clk_apb]]}]
 if {$stitched != $all_flops} { error "scan_stitch: $stitched of $all_flops flops stitched" }
+foreach inst [$block getInsts] {
+  set scan_data [$inst findITerm SCD]
+  if {$scan_data ne "NULL" && [$scan_data getNet] eq "NULL"} {
+    error "scan_stitch: [$inst getName] ([[$inst getMaster] getName]) has an open scan data pin"
+  }
+}
 
 # Long scan hops and the port wires get buffers, then the new cells are legalized
 global_connect
