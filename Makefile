@@ -14,7 +14,7 @@ all: signoff
 
 # Checks that run on every landing
 ci: test-model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j $(THREADS)
 	$(MAKE) check_place check_floorplan
 	signoff run $(SIGNOFF_CONFIG) --early build/yarra_xip/3_place.odb --out build/signoff/ci_early
 

@@ -156,7 +156,7 @@ south and 24 um east and west. Its area follows from 52% utilization of the macr
 With an estimate of 0.60 mm2 of cells the core is (0.802 + 0.60) / 0.52 = 2.70 mm2, which gives a die of about
 2,125 x 1,328 um. The floorplan stage recomputes the outline from the synthesized area after ABC's buffers are
 removed. The first full synthesis (run R1 in runs/) gave a die of 2116.80 x 1323.00 um and a core of
-2068.80 x 1292.76 um, with 51.5% utilization at the floorplan. The outline is frozen at RTL freeze.
+2068.80 x 1292.76 um, with 51.5% utilization at the floorplan. The outline is frozen at RTL freeze (below).
 
 The data macros stand in two stacks of four against the west and east core edges, half 0 west and half 1 east.
 In a stack, the macros face each other in pairs across a 100 um pin channel, and the pairs sit back to back
@@ -171,6 +171,15 @@ The logic band above the macros holds the units in data-flow order, west to east
 cache control, decrypt engine over the corridor mouth, fill buffers and tweak encryptor. A partial placement
 blockage of about 30% over the engine's output register and the fill buffer's block select keeps room for the
 functional ECO.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 8179ce4, the RTL of run R3, which later runs have not changed. Its synthesis gives
+82,755 cells, of which 43,147 are ABC buffers that the floorplan removes, and 578,959 um2 of cells beside the
+0.802 mm2 of macros. At 52% utilization and 1.6:1 that sets the die at 2116.80 x 1323.00 um and the core at
+2068.80 x 1292.76 um (51.62%, with a whole number of rows and sites). From now on an RTL change needs a reason
+from a report, a review finding or a failing test, and the run record that follows it names that reason.
 
 Pins
 ----

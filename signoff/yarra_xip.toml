@@ -1,6 +1,9 @@
 include = ["signoff/yarra_xip.limits.toml", "signoff/yarra_xip.feed.toml"]
 design = "design.json"
 
+# Timeouts: the full-size netlist and GDS take several times the default
+patience = 4
+
 # The layout stage that the layout checks read; 6_final at sign-off
 [vars]
 stage = "6_final"
