@@ -1,14 +1,15 @@
-# Channel buffers for nets that reach both SRAM pin channels of a stack
+# Channel buffers for nets that join an SRAM pin channel to another part of its stack
 #
 # The write data, masks and addresses are shared by the SRAMs of a stack,
-# whose pins face two channels 100 um apart, and the clock trees reach into
-# both channels. A wire between the two channels would have to cross an
-# SRAM, which blocks Metal2 to Metal4, and the detour round the stack lies
-# outside the global router's search box. Such a net gets a buffer at the
-# mouth of each channel that its driver is not in, so that its trunk runs
-# in the corridor.
+# whose pins face two channels 100 um apart, and the resizer may drive a
+# channel's pins from above the stack. A wire from a channel to the other
+# channel or to the area above the stack would have to cross an SRAM, which
+# blocks Metal2 to Metal4, and the detour round the stack lies outside the
+# global router's search box. Such a net gets a buffer at the mouth of each
+# channel that it reaches, so that its trunk runs in the corridor.
 
-proc channel_buffers {} {
+set ::channel_serial 0
+proc channel_buffers {fix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -21,8 +22,12 @@ proc channel_buffers {} {
     set mouth_x [expr {$half == 0 ? [$lower xMax] + 12 * $dbu : [$lower xMin] - 16 * $dbu}]
     lappend channels [list "h${half}_b${data_block}" [$lower xMin] [$lower xMax] \
       [expr {[$lower yMax] - $dbu}] [expr {[$upper yMin] + $dbu}] $mouth_x]
+    if {$data_block == 1} {
+      lappend channels [list "h${half}_above" [$lower xMin] [$lower xMax] \
+        [$upper yMax] [[$block getDieArea] yMax] ""]
+    }
   }
-  if {[llength $channels] != 4} { error "channel_buffers: found [llength $channels] channels, not 4" }
+  if {[llength $channels] != 6} { error "channel_buffers: found [llength $channels] regions, not 6" }
 
   set ::channel_list $channels
   proc region_of {x y} {
@@ -62,30 +67,43 @@ proc channel_buffers {} {
     set driver_region [expr {$driver eq "" ? "open" : [iterm_region $driver]}]
     set groups {}
     foreach iterm $loads { dict lappend groups [iterm_region $iterm] $iterm }
-    set channels_touched [lsort -unique [concat [dict keys $groups] $driver_region]]
-    set west [llength [lsearch -all $channels_touched h0_*]]
-    set east [llength [lsearch -all $channels_touched h1_*]]
-    if {$west < 2 && $east < 2} continue
+    set touched [lsort -unique [concat [dict keys $groups] $driver_region]]
+    if {[llength [lsearch -all $touched h0_*]] < 2 && [llength [lsearch -all $touched h1_*]] < 2} continue
     incr nets
+    if {!$fix} continue
 
     set cell [expr {[$net getSigType] eq "CLOCK" ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    set outside {}
     dict for {region members} $groups {
-      if {$region eq $driver_region || $region eq "open"} continue
-      channel_buffer $net $cell $members [mouth_of $region] $count
+      if {$region eq $driver_region} continue
+      if {![string match h?_b? $region]} {
+        lappend outside {*}$members
+        continue
+      }
+      lappend outside [channel_buffer $net $cell $members [mouth_of $region] $count]
+      incr count
+    }
+    if {[string match h?_b? $driver_region] && [llength $outside]} {
+      channel_buffer $net $cell $outside [mouth_of $driver_region] $count
       incr count
     }
   }
-  puts "Channel buffers: $count on $nets nets"
+  if {$fix} {
+    puts "Channel buffers: $count on $nets nets"
+  } else {
+    puts "Channel check: $nets nets join two parts of a stack"
+  }
 }
 
 # A buffer at LOCATION that drives MEMBERS, which leave NET; returns its input
 proc channel_buffer {net cell members location index} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "channel_buffer_$index"]
+  while {[$block findInst "channel_buffer_$::channel_serial"] ne "NULL"} { incr ::channel_serial }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "channel_buffer_$::channel_serial"]
   lassign $location x y
   $buffer setLocation [expr {int($x)}] [expr {int($y) + ($index % 20 - 10) * 3780}]
   $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block "channel_net_$index"]
+  set branch [odb::dbNet_create $block "channel_net_$::channel_serial"]
   $branch setSigType [$net getSigType]
   foreach iterm $members {
     $iterm disconnect

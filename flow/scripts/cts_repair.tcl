@@ -16,7 +16,7 @@ proc timing_summary {label} {
 
 # Nets between SRAM pin channels
 source [file join [file dirname [info script]] channel_buffers.tcl]
-channel_buffers
+channel_buffers 1
 detailed_placement
 global_connect
 
@@ -44,6 +44,22 @@ detailed_placement
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 timing_summary "After hold repair, functional"
+
+# Second pass
+# The resizer puts its buffers on the straight line between pins, which
+# may run over an SRAM. The nets it made are split again, and the repairs
+# after that only size cells and add hold delay beside the loads.
+channel_buffers 1
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -repair_tns 100
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+timing_summary "After the second pass"
+channel_buffers 0
 
 optimize_mirroring
 check_placement -verbose

@@ -150,6 +150,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Channel middles
+# Only the capture flops, diodes and hold buffers of the SRAM pins belong in
+# a channel. Other logic placed there pulls its wires across the SRAMs, which
+# no route can cross, or through the crowded mouth, so the middle of each
+# channel is blocked and cells keep to a 15 um band beside each row of pins.
+foreach inst [$block getInsts] {
+  if {![regexp {^data_w0_b[01]_h[01]\.macro$} [$inst getName]]} continue
+  set box [$inst getBBox]
+  set channel_bottom [expr {double([$box yMax]) / $dbu}]
+  set channel_top [expr {$channel_bottom + $channel}]
+  create_blockage -region [list [expr {double([$box xMin]) / $dbu}] [expr {$channel_bottom + $halo + 15.0}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {$channel_top - $halo - 15.0}]]
+}
+
 # ECO reserve
 # The engine's output register and the fill buffer's block select will sit
 # above the corridor mouth. A 30% blockage over 240 x 120 um there keeps room

@@ -60,10 +60,8 @@ detailed_placement
 global_connect
 
 # Routing layers and capacity
-# Metal2 and Metal3 carry most pin access, so the global router leaves part
-# of their tracks to the detailed router. The channel mouths, where some 300
-# nets of each SRAM pin channel turn into the corridor, overflowed with half
-# of Metal3 held back.
+# Metal2 and Metal3 carry most pin access, so the global router leaves 30%
+# and 20% of their tracks to the detailed router.
 set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_SIGNAL_LAYERS)
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
@@ -88,23 +86,38 @@ estimate_parasitics -global_routing
 timing_summary "Global route"
 
 # Repair on routed parasitics
+# As after the tree, the nets that repair_design buffers are split at the
+# channel mouths again, and timing repair only sizes cells and adds hold
+# delay, so that no new wire has to cross an SRAM.
+source [file join [file dirname [info script]] channel_buffers.tcl]
+proc incremental_overflow {name} {
+  set report $::env(FLOW_BUILD)/reports/$name.rpt
+  if {[file exists $report] && [file size $report]} {
+    puts "FAIL: incremental global routing overflows, see $report"
+    return 0
+  }
+  return 1
+}
 if {$routed} {
-  repair_design
   global_route -start_incremental
+  repair_design
+  channel_buffers 1
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_congestion_design.rpt
+  set routed [incremental_overflow 5_congestion_design]
 
   estimate_parasitics -global_routing
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -repair_tns 100 -setup_margin 0.02
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05 -repair_tns 100
   set_case_analysis 0 [get_ports scan_en]
-  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_congestion_timing.rpt
+  set routed [expr {$routed && [incremental_overflow 5_congestion_timing]}]
   estimate_parasitics -global_routing
   timing_summary "Global route after repair"
+  channel_buffers 0
 
   # Antennas
   repair_antennas -iterations 5 -ratio_margin 30
