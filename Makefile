@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/yarra_xip.toml
 THREADS ?= 8
 
-.PHONY: all ci test-model signoff picture
+.PHONY: all ci test-model signoff own-checks picture
 
 all: signoff
 
@@ -21,9 +21,21 @@ ci: test-model
 test-model:
 	python3 -m pytest -q model
 
-# Whole sign-off from a clean checkout
+# Whole sign-off from a clean checkout: the sign-off command, then the
+# project's own checks on the same layout; either failing fails the target
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The project's own checks of the netlist and layout
+own-checks:
+	status=0; \
+	for check in scan-shift xstate check-topmetal2 check-leaves clock-figures; do \
+	  $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Layout picture of the placed design, cells coloured by unit (doc/layout.png)
 picture: place

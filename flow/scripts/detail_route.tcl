@@ -7,8 +7,8 @@ flow_load 5_1_grt.odb slow
 set reports $::env(FLOW_BUILD)/reports
 if {![grt::have_routes]} { error "detail_route: 5_1_grt.odb has no global routes" }
 
-set route_args [list -output_drc $reports/5_route_drc.rpt -droute_end_iter 30 -or_seed 42 -verbose 1 \
-  -bottom_routing_layer Metal2 -top_routing_layer Metal5]
+set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_SIGNAL_LAYERS)
+set route_args [list -output_drc $reports/5_route_drc.rpt -droute_end_iter 30 -or_seed 42 -verbose 1]
 detailed_route {*}$route_args
 
 # Antennas
