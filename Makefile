@@ -37,8 +37,8 @@ own-checks:
 	done; \
 	exit $$status
 
-# Layout picture of the placed design, cells coloured by unit (doc/layout.png)
-picture: place
-	PICTURE_DB=$(abspath build/yarra_xip/3_place.odb) PICTURE_CELLS=$(abspath build/yarra_xip/picture_cells.tsv) \
+# Layout picture of the final design, cells coloured by unit (doc/layout.png)
+picture: final
+	PICTURE_DB=$(abspath build/yarra_xip/6_final.odb) PICTURE_CELLS=$(abspath build/yarra_xip/picture_cells.tsv) \
 	  openroad -no_init -no_splash -exit -threads 4 flow/picture/unit_map.tcl > build/yarra_xip/logs/picture.log 2>&1
 	python3 flow/picture/layout_picture.py build/yarra_xip/picture_cells.tsv doc/layout.png
