@@ -29,11 +29,16 @@ signoff: gds
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# The project's own checks of the netlist and layout
+# The project's own checks of the netlist and layout, with the sign-off's
+# extracted parasitics for the clock figures once a whole run has made them
+SIGNOFF_SPEF := build/signoff/yarra_xip/parasitics
+OWN_SPEF = $(if $(wildcard $(SIGNOFF_SPEF)/slow_1p08V_125C.spef),\
+  FIGURES_SPEF_SLOW=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef FIGURES_SPEF_FAST=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef)
+
 own-checks:
 	status=0; \
 	for check in scan-shift xstate check-topmetal2 check-leaves clock-figures; do \
-	  $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
+	  $(MAKE) $$check $(OWN_SPEF) || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -21,7 +21,11 @@ if {$::env(SPEF) ne ""} {
 foreach clock [sta::all_clocks] {
   foreach source [$clock sources] {
     set net [[$block findBTerm [sta::get_full_name $source]] getNet]
-    set loads [llength [$net getITerms]]
+    # Antenna diodes on the port net are no loads of the tree
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr loads }
+    }
     if {$loads > 8} {
       puts "FAIL: [$net getName] drives $loads pins, so the database has no clock tree"
       exit 1
