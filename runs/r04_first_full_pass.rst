@@ -2,9 +2,10 @@ R4: first full pass to GDS
 ==========================
 
 The frozen RTL of R3 went through the whole flow for the first time: scan stitching, clock trees, repair at both
-corners, global and detailed routing, fill and the GDS with the SRAM layouts merged. This record covers what the
-stages found and the two changes that made the design routable. The sign-off run of the result is in
-``signoff.rst``.
+corners, global and detailed routing, fill and the GDS with the SRAM layouts merged. The layout was built from
+the flow of commit e59d71b (the stages have not changed since) and then judged by a whole ``signoff run`` with every
+check, both modes and all three corners. This record covers what the stages found, the changes that made the
+design routable, and the sign-off result.
 
 Scan stitching
 --------------
@@ -88,4 +89,76 @@ size cells and add hold delay.
      - 0
      - 0
 
-Not run or not checked here: the sign-off's own timing, which follows in the sign-off record.
+Detailed routing
+----------------
+
+Detailed routing on 12 threads took 86 minutes. It started from 27,402 violations and reached none in the
+seventh round. Three rounds of antenna repair followed (24 nets, then one, then one), each with its own routing
+pass, and check_antennas then found nothing.
+
+Sign-off
+--------
+
+``signoff run signoff/yarra_xip.toml --record -j 12`` took 53 minutes, most of it the DRC deck. Its verdict was
+SIGNOFF FAIL: 27 checks passed and two failed, slack and electrical. The pending list was written from this run,
+so the run itself did not have it. A run of ``--only slack,electrical`` afterwards shows both as pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, func, slow / typical / fast (ns)
+     - -0.801 / +1.528 / +2.339
+   * - Setup, shift, slow (ns)
+     - +5.320
+   * - Hold, worst of all corners and modes (ns)
+     - +0.016 (shift, fast)
+   * - Failing setup endpoints, func slow
+     - 346 of 10,191, TNS -62.25 ns
+   * - Electrical misses, slow corner
+     - 68 SRAM read-data pins over 64 fF, 3 SRAM write-data pins over the slew limit
+   * - Placed cells, utilization
+     - 54,480 (3,176 antenna diodes), 60.1%
+   * - Router violations, DRC, LVS
+     - 0, 0 (density not checked), clean
+   * - Static IR drop at the workload
+     - 0.18% (2.2 mV), fed at 351 VDD and 364 VSS points of assumed 100 um TopMetal2 straps
+   * - Power at the workload
+     - 46.9 mW (clock 15.6 mW)
+   * - Wire length
+     - 3.53 m, 397,286 vias
+
+The failing endpoints are spread over the engine and tweak round registers (85 and 42), the R skid and output
+registers (94), the splitter (47) and the SRAM addresses (16). The worst is an SRAM address path of 7.4 ns,
+whose last nets were split by the channel buffers after the last buffering repair, so their long wires in the
+corridor kept only sized drivers. The placer also put the capture flops up to about 300 um along the channel
+from their pins, where the plan wants 50 um, and those read-data pins are the ones over their capacitance limit.
+
+With extracted parasitics the SRAMs are clocked 0.615 ns ahead of the registers' mean at the slow corner (0.34 ns
+at the fast corner), against the 0.5 ns of the plan, because their offset was set on placement estimates. That
+costs the address and write paths about 0.1 ns.
+
+The project's own checks passed on this layout: the scan shift through all nine chains, the four-state reset
+simulation, nothing on TopMetal2, and at most 7 sinks on the leaves under the ECO's gates with none over 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock figures (``make clock-figures`` with the sign-off's SPEF)
+     - Slow
+     - Fast
+   * - clk_core insertion, min / mean / max (ns)
+     - 1.834 / 2.079 / 2.268
+     - 0.839 / 0.951 / 1.053
+   * - clk_core skew over the registers (ns)
+     - 0.434
+     - 0.214
+   * - SRAMs against the registers' mean (ns)
+     - -0.615 (-0.778 to -0.556)
+     - -0.339
+   * - clk_apb insertion mean, skew (ns)
+     - 0.970, 0.064
+     - 0.415, 0.036
+
+Not run: the stricter copy of the antenna deck for the SRAM pins, and DRC density (the sign-off's note).

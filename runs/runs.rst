@@ -48,3 +48,13 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - not routed
      - 48,110
      - 56.33%
+   * - R4 first full pass and sign-off (r04_first_full_pass.rst)
+     - e59d71b
+     - GDS, whole sign-off run
+     - -0.801 (sign-off, extracted)
+     - -62.25
+     - +0.016
+     - 0
+     - 0
+     - 54,480
+     - 60.14%
