@@ -167,6 +167,12 @@ data down and the read data up. The macros block Metal1 to Metal4, so no vertica
 macros sit 15 um above the stacks either side of the corridor mouth, pins north. Every macro keeps at least
 10 um from any other, because their Metal4 supply pins run to their edges.
 
+Because no route crosses a macro, a wire between the two channels of a stack, or between a channel and the
+area above its stack, has to go round through the corridor, and the global router does not find such long
+detours. Cells in a channel are therefore kept to a 15 um band beside each row of pins, for the capture flops,
+antenna diodes and hold buffers, and the middle of the channel is blocked. A net that still reaches two parts of
+a stack gets a buffer at the mouth of each channel it reaches, so that its trunk runs in the corridor (run R4).
+
 The logic band above the macros holds the units in data-flow order, west to east: APB, AXI read, R stage and
 cache control, decrypt engine over the corridor mouth, fill buffers and tweak encryptor. A partial placement
 blockage of about 30% over the engine's output register and the fill buffer's block select keeps room for the
