@@ -65,7 +65,10 @@ Open, each in signoff/pending:
 
 The project's own checks all pass on the final netlist and layout (doc/test_plan.rst): the scan shift through all
 nine chains, the four-state reset simulation, nothing on TopMetal2, and at most 7 sinks on every clock leaf under
-the ECO's gates (review finding R6). The clock figures are in run R4's record (runs/r04_first_full_pass.rst).
+the ECO's gates (review finding R6). The constraints set no slew limit on clock paths, so no clock slew script
+is needed beyond the sign-off's Liberty limits, which the clock pins meet. `make signoff` has not yet been run
+from a clean checkout in one go: the layout of R4 was built by the same make stages in a kept build folder, and
+CI's fresh clone rebuilds the flow through placement. The clock figures are in run R4's record (runs/r04_first_full_pass.rst).
 With extracted parasitics the SRAMs are clocked 0.62 ns ahead of the registers' mean at the slow corner, 0.12 ns
 more than planned, because the offset was set on placement estimates. The one surviving mutant is argued, not
 proved, to change no port. The limits in signoff/ are the specification's, and
