@@ -11,6 +11,8 @@ all: signoff
 -include tb/tb.mk
 -include model/model.mk
 -include checks/*.mk
+-include flow/handoff.mk
+-include eco/*.mk
 
 # Checks that run on every landing
 ci: test-model

@@ -89,3 +89,14 @@ max = 5
 [[goal]]
 figure = "bench_miss_latency_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: 52% utilization of the frozen netlist, 1.6:1, long edge north
+[[goal]]
+figure = "die_area_um2"
+max = 2800527
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61
