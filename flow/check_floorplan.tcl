@@ -212,6 +212,43 @@ if {![llength $reserve_box]} {
   puts [format "ECO reserve: %.0f x %.0f um, %.0f%% blocked" [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] $share]
 }
 
+# Capture flops
+# Each SRAM read-data pin drives one flop and nothing else, within 50 um.
+set capture_count 0
+set capture_far 0
+set capture_worst 0.0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { lappend loads $load }
+    }
+    if {![llength $loads]} continue
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set flop [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match sg13g2_sdf* [[$flop getMaster] getName]]} {
+      fail "$pin_name drives [llength $loads] pins, not one capture flop"
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set flop_box [[lindex $loads 0] getBBox]
+    set distance [um [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - ([$flop_box xMin] + [$flop_box xMax]) / 2) + \
+      abs(([$pin_box yMin] + [$pin_box yMax]) / 2 - ([$flop_box yMin] + [$flop_box yMax]) / 2)}]]
+    incr capture_count
+    set capture_worst [expr {max($capture_worst, $distance)}]
+    if {$distance > 50.0} {
+      incr capture_far
+      if {$capture_far <= 10} { fail [format "capture flop %s is %.1f um from %s" [$flop getName] $distance $pin_name] }
+    }
+  }
+}
+if {$capture_far > 10} {
+  fail "[expr {$capture_far - 10}] more capture flops over 50 um from their pins"
+}
+puts [format "Capture flops: %d, farthest %.1f um from its SRAM pin" $capture_count $capture_worst]
+
 # Pins
 # Every port has one pin, on the north or west edge as the plan lists them,
 # and the north edge holds its buses west to east in the plan's order.

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 flow_load 4_2_cts.odb
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 set block [ord::get_db_block]
 
 proc timing_summary {label} {
@@ -28,9 +28,11 @@ repair_design
 
 # Setup
 # scan_en is held at 0 here as in functional sign-off, so that repair works
-# on the functional paths and not on the scan enable tree.
+# on the functional paths and not on the scan enable tree. Routed wires
+# cost about 0.7 ns on the worst paths against these placement estimates
+# (run R4), so repair aims 0.3 ns beyond the target here.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -setup_margin 0.02
+repair_timing -setup -repair_tns 100 -setup_margin 0.3
 detailed_placement
 estimate_parasitics -placement
 timing_summary "After setup repair"
@@ -52,7 +54,7 @@ timing_summary "After hold repair, functional"
 channel_buffers 1
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -setup_margin 0.3 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]

@@ -113,6 +113,51 @@ set corridor_right [expr {$core_right - $data_width}]
 puts [format "Corridor %.2f um wide, stacks up to %.2f um, tags up to %.2f um" \
   [expr {$corridor_right - $corridor_left}] $stack_top $tag_top]
 
+# SRAM tie cells
+# The wrappers tie about 200 pins of each data macro (bit masks, BIST
+# inputs, A_DLY). A tie cell for each pin would crowd the pin bands where the
+# capture flops must sit, so one tie cell serves up to eight neighbouring
+# pins of one value within 40 um.
+set tie_kept 0
+set tie_removed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set tied {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set members [$net getITerms]
+    if {[llength $members] != 2} continue
+    foreach member $members {
+      set cell [[[$member getInst] getMaster] getName]
+      if {$cell in {sg13g2_tiehi sg13g2_tielo}} {
+        set pin_box [$iterm getBBox]
+        lappend tied [list $cell [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $iterm [$member getInst]]
+      }
+    }
+  }
+  set group_cell ""
+  foreach pin [lsort -index 0 [lsort -integer -index 1 $tied]] {
+    lassign $pin cell x iterm tie
+    if {$cell ne $group_cell || $group_size == 8 || $x - $group_x > 40 * $dbu} {
+      set group_cell $cell
+      set group_x $x
+      set group_size 1
+      set group_net [$iterm getNet]
+      incr tie_kept
+      continue
+    }
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $group_net
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $old_net
+    incr group_size
+    incr tie_removed
+  }
+}
+puts "SRAM tie cells: $tie_kept kept, $tie_removed merged into them"
+
 # Keep-outs
 # Rows end 10 um from every macro. That also closes the 20 um gaps between
 # pairs and the 15 um gap under the tags, which have no pins to serve.

@@ -1,9 +1,9 @@
-# Antenna protection at the SRAMs, global routing and repair on routed parasitics
+# Global routing and repair on routed parasitics
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 flow_load 4_cts.odb
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(FLOW_BUILD)/reports
@@ -15,49 +15,6 @@ proc timing_summary {label} {
       [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
   }
 }
-
-# SRAM antenna diodes
-# The SRAM abstracts carry no antenna data, so check_antennas can't see
-# the gates inside the macros or the long wires from their outputs. A diode
-# goes beside each SRAM input pin and beside each gate that an SRAM output
-# drives.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {net x y} {
-  global block diode_master diodes
-  set diode [odb::dbInst_create $block $diode_master "sram_antenna_$diodes"]
-  incr diodes
-  $diode setLocation [expr {int($x)}] [expr {int($y)}]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set macro_box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[$iterm isInputSignal]} {
-      set pin_box [$iterm getBBox]
-      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-      if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
-        set y [expr {[$macro_box yMin] - 14 * $dbu}]
-      } else {
-        set y [expr {[$macro_box yMax] + 11 * $dbu}]
-      }
-      add_diode $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isOutputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-        lassign [[$load getInst] getLocation] x y
-        add_diode $net $x $y
-      }
-    }
-  }
-}
-puts "SRAM antenna diodes: $diodes"
-detailed_placement
-global_connect
 
 # Routing layers and capacity
 # Metal2 and Metal3 carry most pin access, so the global router leaves 30%
@@ -86,9 +43,10 @@ estimate_parasitics -global_routing
 timing_summary "Global route"
 
 # Repair on routed parasitics
-# As after the tree, the nets that repair_design buffers are split at the
-# channel mouths again, and timing repair only sizes cells and adds hold
-# delay, so that no new wire has to cross an SRAM.
+# Setup repair may buffer here, since the wires it sees are the routed ones.
+# The nets that it and repair_design buffer are split at the channel mouths
+# again, and a last pass then only sizes cells and adds hold delay beside
+# the loads, so that no new wire has to cross an SRAM.
 source [file join [file dirname [info script]] channel_buffers.tcl]
 proc incremental_overflow {name} {
   set report $::env(FLOW_BUILD)/reports/$name.rpt
@@ -101,14 +59,16 @@ proc incremental_overflow {name} {
 if {$routed} {
   global_route -start_incremental
   repair_design
+  repair_timing -setup -repair_tns 100 -setup_margin 0.05 -skip_gate_cloning
   channel_buffers 1
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_congestion_design.rpt
   set routed [incremental_overflow 5_congestion_design]
-
   estimate_parasitics -global_routing
+  timing_summary "Global route after buffering repair"
+
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -repair_tns 100 -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05 -repair_tns 100
   set_case_analysis 0 [get_ports scan_en]
