@@ -98,7 +98,7 @@ stitch: place
 	  $(call flow_tcl,4_1_stitch,$(FLOW_SCRIPTS)/scan_stitch.tcl,$(PLACE_ENV)),$(PLACE_ENV))
 
 cts: stitch
-	$(call flow_stage,4_2_cts,$(FLOW_OUT)/4_1_stitch.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC),$(FLOW_OUT)/4_2_cts.odb,\
+	$(call flow_stage,4_2_cts,$(FLOW_OUT)/4_1_stitch.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_plan.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC),$(FLOW_OUT)/4_2_cts.odb,\
 	  $(call flow_tcl,4_2_cts,$(FLOW_SCRIPTS)/cts.tcl))
 
 cts_repair: cts

@@ -18,7 +18,8 @@ proc timing_summary {label} {
 
 # Routing layers and capacity
 # Metal2 and Metal3 carry most pin access, so the global router leaves 30%
-# and 20% of their tracks to the detailed router.
+# and 20% of their tracks to the detailed router. Half and 40% overflowed at
+# the channel mouths (run R6).
 set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_SIGNAL_LAYERS)
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
