@@ -1,6 +1,7 @@
 # Yarra-XIP block implementation
 
 SIGNOFF_CONFIG := signoff/yarra_xip.toml
+ECO_CONFIG := signoff/yarra_xip_eco.toml
 THREADS ?= 8
 
 .PHONY: all ci test-model signoff own-checks picture
@@ -17,18 +18,24 @@ all: signoff
 # Checks that run on every landing
 ci: test-model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j $(THREADS)
+	$(MAKE) eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco -j $(THREADS)
 	$(MAKE) check_place check_floorplan
 	signoff run $(SIGNOFF_CONFIG) --early build/yarra_xip/3_place.odb --out build/signoff/ci_early
 
 test-model:
 	python3 -m pytest -q model
 
-# Whole sign-off from a clean checkout: the sign-off command, then the
-# project's own checks on the same layout; either failing fails the target
+# Whole sign-off from a clean checkout: the base revision, its sign-off and
+# own checks, then the ECO revision on the base's routed database, its
+# sign-off and its gate-level checks; any failure fails the target
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-gds || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) eco-gate-checks || status=1; \
 	exit $$status
 
 # The project's own checks of the netlist and layout, with the sign-off's

@@ -57,9 +57,77 @@ cycles. We build with 16 columns. At 8 columns the tweak is ready 22 cycles afte
 miss latency would hold only for a flash whose first beat comes at least 21 cycles after the request. A
 200 MB/s octal flash that continues a sequential read delivers the first block in about 11 cycles, and the miss
 latency of an isolated sequential miss would then be about 22 cycles. At 16 columns the tweak is ready after 12
-cycles and the bound holds for such a flash. At 16 columns synthesis gives 40,100 cells without ABC's buffers,
-and about 1,500 fewer at 8 columns (run R1). Both are well above the planned 32,000 placed cells, mostly because
-the decrypt engine (14,500) and the tweak encryptor (8,700) are larger than estimated.
+cycles and the bound holds for such a flash. Eight columns would save about 1,500 cells (run R1), which does
+not bring the design near the planned size below, so the latency decides.
+
+Planned size
+~~~~~~~~~~~~
+
+The plan estimated about 27,500 synthesized and 32,000 placed cells. Synthesis of the frozen RTL gives 39,921
+cells once the floorplan has removed ABC's buffers and merged the SRAM tie cells, and placement brings that to
+about 50,000. The table counts every cell under the unit whose registers it feeds. Logic that feeds registers of
+several units is counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Synthesized
+     - Flops
+     - Main reason for the difference
+   * - ``decrypt_engine``
+     - 9,500
+     - 13,556
+     - 523
+     - 20 S-boxes (16 inverse in the round, 4 forward in the key schedule) and a 128-bit InvMixColumns mapped
+       for area are larger than estimated
+   * - ``tweak_encrypt``
+     - 5,500
+     - 8,152
+     - 522
+     - 16 S-box columns instead of 8 (see above)
+   * - ``fill_buffer``
+     - 5,000
+     - 7,232
+     - 1,802
+     - four entries of 256 data bits, a 128-bit tweak, line and state
+   * - ``axi_read``
+     - 1,800
+     - 5,716
+     - 688
+     - the R beat select, which picks a 64-bit word from the two captured ways or an entry's plaintext, feeds
+       the R registers and so counts here; the plan put it under the cache and the fill buffers
+   * - ``cache_ctrl``
+     - 4,000
+     - 1,978
+     - 902
+     - the read select counts under ``axi_read``
+   * - ``apb_regs``
+     - 1,200
+     - 393
+     - 273
+     - the key registers are flops with little logic
+   * - logic shared by several units
+     -
+     - 2,125
+     -
+     -
+   * - SRAM inputs (address and data selects, tie cells)
+     -
+     - 524
+     -
+     - one tie cell for up to eight tied SRAM pins
+   * - top, synchronizers, other tie cells
+     -
+     - 245
+     - 40
+     -
+
+After synthesis the flow adds, in run R5 at global routing: about 7,700 repair buffers, most of them because
+Liberty allows a fanout of 8 and the 128-bit selects and enables fan out far wider, 1,734 clock-tree cells, 449
+channel buffers, 282 port buffers, 147 hold buffers and 128 antenna diodes, for 50,360 placed cells. The estimate
+is therefore replaced by about 50,000 placed cells. The design is neither padded nor cut to reach the estimate.
 
 Data flow
 ---------

@@ -457,3 +457,33 @@ The bench does not exercise scan. Shift is checked at gate level, but capture is
 surviving mutant is argued above, not proved. The four-state check keeps every input idle, so the SRAMs are
 never read, and the kit's SRAM model ignores X on MEN and WEN. An X on a macro's enable would therefore not be
 seen.
+
+ECO revision
+------------
+
+The ECO revision's bench is the base bench with eco/tb.patch applied (``make eco-bench``). Its register image
+keeps CTRL bit 2, and its flash model stores lines 0 to 127 as plaintext while the bit is in force, so a line
+that takes the wrong path shows up as a data mismatch. The ten base runs pass on it with the bit clear (the
+``apb`` run now expects bit 2 to read back). Two runs are added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``plaintext``
+     - lines on both sides of the 4 KB boundary with the bit set and clear, bursts across the boundary and
+       across the 16 MB wrap, hits after plaintext fills, narrow, WRAP and joined bursts and flash errors on
+       plaintext lines, bit writes with lines cached and fills in flight (only an ENABLE rise takes the bit, and
+       it empties the cache), each reset alone and both in four orders, and random traffic mixing both kinds
+   * - ``plaintext_rate``
+     - every hit and miss shape and the sequential rate on a plaintext line against the same case on a
+       decrypted line, which must take exactly as many cycles; prints the three figures
+
+Known miss
+----------
+
+In a mutant draw with seed 8, run on the ECO revision, the ``resets`` run failed before any mutant was switched
+on: "PREADY not low right after the APB reset was asserted". The base RTL with the base bench fails the same way
+at that seed, so the ECO is not the cause. The draws with seeds 1 to 7 pass. The cause, a bench race at the reset
+edge or an APB output that a random start state leaves high, is not yet found.

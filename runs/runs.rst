@@ -58,3 +58,23 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - 0
      - 54,480
      - 60.14%
+   * - R5 placement and repair at the causes (r05_placement_at_causes.rst)
+     - 819714f
+     - GDS, whole sign-off run
+     - -0.949 (sign-off, extracted)
+     - -22.66
+     - -0.001
+     - 0
+     - 0
+     - 50,430
+     - 59.8%
+   * - R6 planned clock tree (r06_planned_clock_tree.rst)
+     - 6f7b74d
+     - global route after repair
+     - -0.027
+     - -0.050
+     - +0.050
+     - 0
+     - not routed
+     - not counted
+     - not counted

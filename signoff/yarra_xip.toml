@@ -11,7 +11,7 @@ stage = "6_final"
 [files]
 synth = "build/yarra_xip/1_synth.v"
 odb = "build/yarra_xip/$stage.odb"
-gds = "build/yarra_xip/6_final.gds"
+gds = "build/yarra_xip/$stage.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
