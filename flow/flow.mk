@@ -133,7 +133,7 @@ check_place: place
 # Floorplan and scan rules on the placed design; runs every time
 check_floorplan: place
 	@$(call flow_tcl,check_floorplan,$(FLOW_ROOT)/flow/check_floorplan.tcl)
-	@grep -E '^(Utilization|ECO reserve|Scan|Floorplan check)' $(FLOW_OUT)/logs/check_floorplan.log
+	@grep -E '^(Utilization|ECO reserve|Capture flops|Scan|Floorplan check)' $(FLOW_OUT)/logs/check_floorplan.log
 
 clean_flow:
 	rm -rf $(FLOW_OUT)
