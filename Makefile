@@ -3,6 +3,8 @@
 SIGNOFF_CONFIG := signoff/yarra_xip.toml
 ECO_CONFIG := signoff/yarra_xip_eco.toml
 THREADS ?= 8
+# --record writes the whole runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci test-model signoff own-checks picture
 
@@ -31,10 +33,10 @@ test-model:
 # sign-off and its gate-level checks; any failure fails the target
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-gds || status=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-gate-checks || status=1; \
 	exit $$status
 

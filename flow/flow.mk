@@ -67,7 +67,7 @@ define synth_record
 endef
 
 .PHONY: synth floorplan scan_replace pdn place check_place check_floorplan clean_flow \
-  stitch cts cts_repair grt route final gds
+  stitch cts cts_repair grt route route_eco final gds
 
 synth:
 	$(call flow_stage,1_synth,$(FLOW_SOURCES) $(FLOW_CONFIG),$(FLOW_OUT)/1_synth.odb,\
@@ -113,8 +113,13 @@ route: grt
 	$(call flow_stage,5_2_route,$(FLOW_OUT)/5_1_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/5_2_route.odb,\
 	  $(call flow_tcl,5_2_route,$(FLOW_SCRIPTS)/detail_route.tcl,ROUTE_THREADS=12),ROUTE_THREADS=12)
 
-final: route
-	$(call flow_stage,6_final,$(FLOW_OUT)/5_2_route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/6_final.odb,\
+# Timing ECO on the routed database, in rounds judged on sign-off's extraction
+route_eco: route
+	$(call flow_stage,5_3_eco,$(FLOW_OUT)/5_2_route.odb $(FLOW_SCRIPTS)/route_eco.tcl $(FLOW_SCRIPTS)/channel_buffers.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC),$(FLOW_OUT)/5_3_eco.odb,\
+	  $(call flow_tcl,5_3_eco,$(FLOW_SCRIPTS)/route_eco.tcl,ROUTE_THREADS=12),ROUTE_THREADS=12)
+
+final: route_eco
+	$(call flow_stage,6_final,$(FLOW_OUT)/5_3_eco.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/6_final.odb,\
 	  $(call flow_tcl,6_final,$(FLOW_SCRIPTS)/final.tcl))
 
 # GDS by the ORFS merge step, which streams the DEF with the kit's cell and SRAM layouts
