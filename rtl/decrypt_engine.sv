@@ -50,6 +50,29 @@ module decrypt_engine (
     return {b[3], b[2], b[1], b[0]};
   endfunction
 
+  // Inputs of a column that reach output bit j of InvMixColumns
+  function automatic logic [31:0] inv_mix_inputs(input int j);
+    logic [31:0] inputs;
+    logic [31:0] column;
+    for (int k = 0; k < 32; k++) begin
+      column = inv_mix_column(32'd1 << k);
+      inputs[k] = column[j];
+    end
+    return inputs;
+  endfunction
+
+  function automatic int nth_input(input logic [31:0] inputs, input int n);
+    int seen;
+    seen = 0;
+    for (int k = 0; k < 32; k++) begin
+      if (inputs[k]) begin
+        if (seen == n) return k;
+        seen++;
+      end
+    end
+    return 0;
+  endfunction
+
   logic [3:0]   round;
   logic         deriving;
   logic         running;
@@ -251,8 +274,25 @@ module decrypt_engine (
 
   assign keyed = substituted ^ current_key;
 
+  // InvMixColumns is linear, so the round key is mixed on its own and joins
+  // each output bit's XOR tree as one more leaf. The S-box outputs then pass
+  // four or five XOR levels, against five or six with the key added first.
+  logic [127:0] mixed_key;
+
   for (genvar c = 0; c < 4; c++) begin : g_mix
-    assign mixed[32*c +: 32] = inv_mix_column(keyed[32*c +: 32]);
+    assign mixed_key[32*c +: 32] = inv_mix_column(current_key[32*c +: 32]);
+
+    for (genvar j = 0; j < 32; j++) begin : g_bit
+      localparam logic [31:0] Inputs = inv_mix_inputs(j);
+      localparam int Count = $countones(Inputs);
+      logic [Count:0] leaves;
+
+      for (genvar n = 0; n < Count; n++) begin : g_leaf
+        assign leaves[n] = substituted[32*c + nth_input(Inputs, n)];
+      end
+      assign leaves[Count] = mixed_key[32*c + j];
+      assign mixed[32*c + j] = ^leaves;
+    end
   end
 
   assign state_next = load ? in_data ^ in_tweak ^ current_key : mixed;

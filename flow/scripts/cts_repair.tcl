@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 flow_load 4_2_cts.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 set block [ord::get_db_block]
+keep_fixed_cells
 
 proc timing_summary {label} {
   foreach corner {slow fast} {
@@ -17,6 +18,7 @@ proc timing_summary {label} {
 # Nets between SRAM pin channels
 source [file join [file dirname [info script]] channel_buffers.tcl]
 channel_buffers 1
+fixed_cells_back
 detailed_placement
 global_connect
 
@@ -33,6 +35,7 @@ repair_design
 # (run R4), so repair aims 0.3 ns beyond the target here.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -setup_margin 0.3
+fixed_cells_back
 detailed_placement
 estimate_parasitics -placement
 timing_summary "After setup repair"
@@ -42,6 +45,7 @@ timing_summary "After setup repair"
 # the next scan data pin, so one pass mends hold in both modes.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
+fixed_cells_back
 detailed_placement
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
@@ -52,12 +56,14 @@ timing_summary "After hold repair, functional"
 # may run over an SRAM. The nets it made are split again, and the repairs
 # after that only size cells and add hold delay beside the loads.
 channel_buffers 1
+fixed_cells_back
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0.3 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
+fixed_cells_back
 detailed_placement
 estimate_parasitics -placement
 timing_summary "After the second pass"

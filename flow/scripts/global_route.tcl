@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 flow_load 4_cts.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 set block [ord::get_db_block]
+keep_fixed_cells
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(FLOW_BUILD)/reports
 
@@ -62,6 +63,7 @@ if {$routed} {
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin 0.05 -skip_gate_cloning
   channel_buffers 1
+  fixed_cells_back
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_congestion_design.rpt
   set routed [incremental_overflow 5_congestion_design]
@@ -73,6 +75,7 @@ if {$routed} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05 -repair_tns 100
   set_case_analysis 0 [get_ports scan_en]
+  fixed_cells_back
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_congestion_timing.rpt
   set routed [expr {$routed && [incremental_overflow 5_congestion_timing]}]

@@ -87,6 +87,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Capture flops: $capture_flops fixed beside their SRAM pins"
+keep_fixed_cells
 
 # Global placement
 # The platform's target density of 0.65 suits a core of cells alone. Here
@@ -119,6 +120,7 @@ set_case_analysis 0 [get_ports scan_en]
 flow_write 3_2_repair.odb
 
 # Detailed placement
+fixed_cells_back
 detailed_placement
 flow_write 3_3_detail.odb
 
@@ -128,6 +130,7 @@ flow_write 3_3_detail.odb
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0.3 -verbose
 flow_write 3_4_timing.odb
+fixed_cells_back
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -10,6 +10,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # neighbours, and the legalizer moved such flops up to 170 um away.
 set_dont_use {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
 set block [ord::get_db_block]
+keep_fixed_cells
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 set scan_en [get_ports scan_en]
@@ -194,6 +195,7 @@ proc legalize {cells_before} {
       dict set free $name [$inst getLocation]
     }
   }
+  fixed_cells_back
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
@@ -269,16 +271,10 @@ puts "Before: $channel_nets nets join two parts of a stack"
 
 # Rounds
 # Nets that a repair creates or changes are estimated from placement, with
-# the wire capacitance scaled by corner as sign-off scales it. Extracted
-# wire capacitance still came out 1.1 times that estimate in the median and
-# up to 1.5 times on the SRAM read-data nets, so repair_design works to 60%
-# of the capacitance limits and 80% of the slew limits, and setup repair to
-# a margin of 0.1 ns.
-dict for {corner scale} $capacitance_scale {
-  set scene [sta::find_scene $corner]
-  set_wire_rc -signal -corner $corner -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9}] \
-    -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e6 * $scale}]
-}
+# the wire capacitance that flow_load scales by corner. Extracted wire
+# capacitance still came out up to 1.5 times that estimate on the SRAM
+# read-data nets, so repair_design works to 60% of the capacitance limits and
+# 80% of the slew limits, and setup repair to a margin of 0.1 ns.
 set figures $before
 for {set round 1} {$round <= 4 && [open_count $best_figures]} {incr round} {
   set start [clock seconds]
@@ -369,6 +365,7 @@ for {set round 1} {$round <= 4 && [open_count $best_figures]} {incr round} {
 
   # After
   set database $::env(FLOW_BUILD)/5_3_eco_round$round.odb
+  fixed_cells_back
   write_db $database
   extract_corners $database
   set figures [timing_figures round$round]

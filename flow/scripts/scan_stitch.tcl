@@ -177,8 +177,10 @@ foreach inst [$block getInsts] {
 
 # Long scan hops and the port wires get buffers, then the new cells are legalized
 global_connect
+keep_fixed_cells
 estimate_parasitics -placement
 repair_design
+fixed_cells_back
 detailed_placement
 check_placement -verbose
 global_connect
