@@ -63,9 +63,9 @@ not bring the design near the planned size below, so the latency decides.
 Planned size
 ~~~~~~~~~~~~
 
-The plan estimated about 27,500 synthesized and 32,000 placed cells. Synthesis of the frozen RTL gives 39,921
-cells once the floorplan has removed ABC's buffers and merged the SRAM tie cells, and placement brings that to
-about 50,000. The table counts every cell under the unit whose registers it feeds. Logic that feeds registers of
+The plan estimated about 27,500 synthesized and 32,000 placed cells. Synthesis of the RTL at commit 1de93ba
+gives 41,017 cells once the floorplan has removed ABC's buffers and merged the SRAM tie cells, and placement
+brings that to about 52,000. The table counts every cell under the unit whose registers it feeds. Logic that feeds registers of
 several units is counted apart.
 
 .. list-table::
@@ -78,56 +78,59 @@ several units is counted apart.
      - Main reason for the difference
    * - ``decrypt_engine``
      - 9,500
-     - 13,556
+     - 14,838
      - 523
      - 20 S-boxes (16 inverse in the round, 4 forward in the key schedule) and a 128-bit InvMixColumns mapped
-       for area are larger than estimated
+       for area are larger than estimated, and the round key has an InvMixColumns of its own (about 1,300
+       cells), which takes one XOR level off the round loop
    * - ``tweak_encrypt``
      - 5,500
-     - 8,152
+     - 7,959
      - 522
      - 16 S-box columns instead of 8 (see above)
    * - ``fill_buffer``
      - 5,000
-     - 7,232
+     - 7,193
      - 1,802
      - four entries of 256 data bits, a 128-bit tweak, line and state
    * - ``axi_read``
      - 1,800
-     - 5,716
+     - 5,724
      - 688
      - the R beat select, which picks a 64-bit word from the two captured ways or an entry's plaintext, feeds
        the R registers and so counts here; the plan put it under the cache and the fill buffers
    * - ``cache_ctrl``
      - 4,000
-     - 1,978
+     - 1,982
      - 902
      - the read select counts under ``axi_read``
    * - ``apb_regs``
      - 1,200
-     - 393
+     - 397
      - 273
      - the key registers are flops with little logic
    * - logic shared by several units
      -
-     - 2,125
+     - 2,154
      -
      -
    * - SRAM inputs (address and data selects, tie cells)
      -
-     - 524
+     - 523
      -
      - one tie cell for up to eight tied SRAM pins
    * - top, synchronizers, other tie cells
      -
-     - 245
+     - 247
      - 40
      -
 
 After synthesis the flow adds, in run R5 at global routing: about 7,700 repair buffers, most of them because
 Liberty allows a fanout of 8 and the 128-bit selects and enables fan out far wider, 1,734 clock-tree cells, 449
-channel buffers, 282 port buffers, 147 hold buffers and 128 antenna diodes, for 50,360 placed cells. The estimate
-is therefore replaced by about 50,000 placed cells. The design is neither padded nor cut to reach the estimate.
+channel buffers, 282 port buffers, 147 hold buffers and 128 antenna diodes, for 50,360 placed cells. With the
+wire estimates scaled to sign-off's extraction (run R8), repair adds about 1,900 more, and global routing ends
+at 51,908 placed cells. The estimate is therefore replaced by about 52,000 placed cells. The design is neither
+padded nor cut to reach the estimate.
 
 Data flow
 ---------

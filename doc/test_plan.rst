@@ -483,7 +483,12 @@ that takes the wrong path shows up as a data mismatch. The ten base runs pass on
 Known miss
 ----------
 
-In a mutant draw with seed 8, run on the ECO revision, the ``resets`` run failed before any mutant was switched
-on: "PREADY not low right after the APB reset was asserted". The base RTL with the base bench fails the same way
-at that seed, so the ECO is not the cause. The draws with seeds 1 to 7 pass. The cause, a bench race at the reset
-edge or an APB output that a random start state leaves high, is not yet found.
+In a mutant draw with seed 8 (``signoff run --only bench,mutants --seed 8``), the ``resets`` run fails before any
+mutant is switched on: "PREADY not low right after the APB reset was asserted" at 117300.337 ns. It fails so on
+the base and on the ECO revision. A waveform of that run shows the cause. The bench drops ``rst_apb_n`` at
+117300.237 ns, exactly on a rising edge of ``clk_apb``. In the netlist that the mutant harness builds from the RTL
+with Yosys, the synchronizer's output reset reaches ``apb_pready`` only at 117300.337 ns, in the same time step
+as the bench's check 0.1 ns after the edge, and the check runs first. The RTL with the same stimulus, the RTL
+under 400 Verilator seeds with random initial values, and the draws with seeds 1 to 7 all pass. This is a race
+between the bench's check and Verilator's handling of a derived asynchronous reset that falls on a clock edge,
+not a fault of the design, but it is not yet removed: the bench still checks 0.1 ns after the edge.

@@ -78,3 +78,13 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - not routed
      - not counted
      - not counted
+   * - R7 clean build, planned tree, routed (r07_clean_run_planned_tree.rst)
+     - 3d6b4b3
+     - detailed routing, extracted as sign-off
+     - -0.627
+     - -15.74
+     - -0.042
+     - 0
+     - 0
+     - 49,976 at global route
+     - not counted

@@ -75,9 +75,49 @@ foreach clock [sta::all_clocks] {
     figure $name skew_with_macros_ns [format %.3f $skew]
     figure $name macros [llength $macros]
     figure $name macro_offset_min_ns [format %.3f [tcl::mathfunc::min {*}$offsets]]
-    figure $name macro_offset_mean_ns [format %.3f [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]]
+    set macro_offset($name) [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    figure $name macro_offset_mean_ns [format %.3f $macro_offset($name)]
     figure $name macro_offset_max_ns [format %.3f [tcl::mathfunc::max {*}$offsets]]
   }
+}
+
+# SRAM setup on both sides, slow corner, func
+# Clocking the SRAMs later by d takes d from the read side (A_DOUT into the
+# capture flops) and gives it to the write side (launch flops into the SRAM
+# inputs). The offset that leaves both sides the same slack is therefore the
+# mean offset plus half their difference.
+if {$corner eq "slow" && [info exists macro_offset(clk_core)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set read {}
+  set write {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[[$load getMTerm] getName] ne "D" || [[[$load getInst] getMaster] isBlock]} continue
+          set slack [get_property [sta::find_pin "[[$load getInst] getName]/D"] slack_max]
+          if {[string is double -strict $slack] && abs($slack) < 1e6} { lappend read $slack }
+        }
+      } elseif {[$iterm isInputSignal] && [$net getName] ne ""} {
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} { lappend write $slack }
+      }
+    }
+  }
+  if {![llength $read] || ![llength $write]} {
+    puts "FAIL: no timed SRAM read or write path at the slow corner"
+    exit 1
+  }
+  set read_slack [tcl::mathfunc::min {*}$read]
+  set write_slack [tcl::mathfunc::min {*}$write]
+  figure clk_core sram_read_slack_ns [format %.3f $read_slack]
+  figure clk_core sram_write_slack_ns [format %.3f $write_slack]
+  figure clk_core macro_offset_balanced_ns [format %.3f [expr {$macro_offset(clk_core) + ($read_slack - $write_slack) / 2}]]
+  unset_case_analysis [get_ports scan_en]
 }
 
 # Utilization
