@@ -267,7 +267,8 @@ set before [timing_figures before]
 set best_figures $before
 set best_database $::env(FLOW_BUILD)/5_2_route.odb
 set channel_nets [channel_count]
-puts "Before: $channel_nets nets join two parts of a stack"
+set antennas_before [check_antennas -report_file $reports/5_3_eco_antennas_before.txt]
+puts "Before: $channel_nets nets join two parts of a stack, $antennas_before antenna violations"
 
 # Rounds
 # Nets that a repair creates or changes are estimated from placement, with
@@ -350,11 +351,13 @@ for {set round 1} {$round <= 4 && [open_count $best_figures]} {incr round} {
 
   # Antennas
   # The rerouted nets can break antenna rules again. Each repair reroutes the
-  # nets it touched, up to five times.
+  # nets it touched, up to five times. A violation that the routed database
+  # already had and that repair could not mend there is not held against the
+  # round.
   for {set pass 0} {$pass < 5} {incr pass} {
     set antennas [check_antennas -report_file $reports/5_3_eco_antennas_${round}_$pass.txt]
-    puts "Round $round, antenna pass $pass: $antennas violating nets"
-    if {!$antennas} break
+    puts "Round $round, antenna pass $pass: $antennas violating nets, $antennas_before before"
+    if {$antennas <= $antennas_before} break
     repair_antennas -ratio_margin 10
     file delete $reports/5_3_eco_drc.rpt
     detailed_route {*}$route_args
@@ -371,7 +374,7 @@ for {set round 1} {$round <= 4 && [open_count $best_figures]} {incr round} {
   set figures [timing_figures round$round]
   puts "Round $round: $violations router violations, $antennas antenna violations,\
     [expr {[clock seconds] - $start}] s"
-  if {$violations || $antennas} {
+  if {$violations || $antennas > $antennas_before} {
     puts "Round $round leaves $violations router violations and $antennas antenna violations,\
       keeping [file tail $best_database]"
     break
