@@ -72,7 +72,11 @@ proc channel_buffers {fix} {
     incr nets
     if {!$fix} continue
 
-    set cell [expr {[$net getSigType] eq "CLOCK" ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    # A buf_4's input left one long channel wire over the Metal2 antenna
+    # ratio (212 against 200) in runs R7 and R8, where repair found no place
+    # for a diode, so every channel buffer is a buf_8, whose gate is twice as
+    # large.
+    set cell sg13g2_buf_8
     set outside {}
     dict for {region members} $groups {
       if {$region eq $driver_region} continue

@@ -1,6 +1,8 @@
 # Planned clock buffers, H-trees and arrival queries for cts.tcl
 
-# A buffer at X Y (um) on INPUT_NET, driving a new clock net of its own name
+# A buffer NAME at X Y (um) on INPUT_NET, driving a new clock net NAME_net.
+# The net never takes the buffer's own name, because a netlist or a SPEF
+# that holds a wire and a cell of one name can't be read back.
 proc clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -8,7 +10,7 @@ proc clock_buffer {name master x y input_net} {
   set inst [odb::dbInst_create $block $cell $name]
   $inst setLocation [expr {round($x * $dbu - [$cell getWidth] / 2)}] [expr {round($y * $dbu - [$cell getHeight] / 2)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $net

@@ -238,6 +238,35 @@ foreach root $roots {
 }
 puts "Capture trees placed in their channels: $moved"
 detailed_placement
+
+# Fanout
+# In a long channel the tree builder can drive 32 leaf buffers from a
+# capture tree's root, four times the Liberty's fanout limit. Such a
+# driver's loads are split along the channel into groups of eight at most,
+# each behind a new buffer at its group's centre.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  if {[llength $loads] <= 8 || [$net getFirstOutput] eq "NULL"} continue
+  set driver [[$net getFirstOutput] getInst]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  if {$groups > 8} { error "cts: [$net getName] drives [llength $loads] pins" }
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [pin_centre $a] 0] < [lindex [pin_centre $b] 0] ? -1 : 1}}}} $loads]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {![llength $members]} continue
+    set group_net [clock_buffer [$driver getName]_split_$group sg13g2_buf_8 {*}[pins_centre $members] $net]
+    foreach pin $members {
+      move_pin $pin $group_net
+    }
+  }
+  incr split
+}
+puts "Clock drivers split to eight loads at most: $split"
+if {$split} { detailed_placement }
 global_connect
 flow_write 4_2_tree.odb
 
@@ -273,7 +302,7 @@ for {set round 0} {$round < 4} {incr round} {
     if {$shortfall < 0.06 || $delay > $shortfall + 0.03} continue
     set name clock_delay_${round}_$inserted
     insert_buffer -buffer_cell $cell -load_pins [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] \
-      -location [pin_centre $pin] -buffer_name $name -net_name $name
+      -location [pin_centre $pin] -buffer_name $name -net_name ${name}_net
     incr inserted
   }
   puts [format "Group delays, round %d: %d cells against %.3f ns" $round $inserted $latest]
