@@ -40,7 +40,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # outlives the checkout.
 define flow_stage
 	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
-	@hash=$$( { echo '$(subst $(FLOW_ROOT)/,,$(FLOW_VERSIONS) $(FLOW_ENV) $(5))'; cat $(2); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { echo '$(subst $(FLOW_ROOT),.,$(FLOW_VERSIONS) $(FLOW_ENV) $(5))'; cat $(2); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(FLOW_OUT)/$(1).sha256 ] && [ -f $(3) ] && [ "$$hash" = "$$(cat $(FLOW_OUT)/$(1).sha256)" ]; then \
 	  echo "$(1): inputs unchanged, keeping $(notdir $(3))"; \
 	else \

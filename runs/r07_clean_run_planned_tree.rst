@@ -37,6 +37,8 @@ Routed layout, extracted as sign-off extracts it (route ECO stage, before its fi
 The planned tree took about 0.3 ns off the worst path and half the R class, but the round loop stays the worst
 class (decrypt_engine.state[8] to state[33], -0.627 ns), which is what R8 addresses.
 
-Detailed routing ended with no violation after two rounds of antenna repair. The rest of the run (the route ECO
-rounds, fill, GDS and sign-off) was left running at the lowest priority once R8 took over, and its figures are
-not part of this record.
+Detailed routing ended with no router violation, and with one antenna violation (channel_net_302 into a
+channel buffer's input) that three rounds of repair left. The timing ECO stage of this commit counted that
+violation against each of its rounds and would have thrown them all away (fixed in 01f93e7, see R8). The run
+was stopped in its first ECO round, once R8 had reached the same stage; fill, GDS and sign-off of R7 were not
+run.

@@ -70,9 +70,69 @@ scan_en held at 0), so that the figures compare.
      - 49,976
      - 51,908
 
-These runs were made in separate build folders from the working tree; the R8 make signoff from a fresh clone
-of 1de93ba followed.
+These runs were made in separate build folders from the working tree. ``make signoff`` in a fresh clone of
+1de93ba followed, and reproduced the same global-routing figures. Its detailed routing took 4,743 s and ended
+with no violation, and with one antenna violation that three rounds of repair did not mend (channel_net_384 into
+channel_buffer_383/A, cumulative ratio 212 against 200 on Metal2).
+
+The timing ECO stage first threw away every round, because that one antenna violation counted against each of
+them. Commit 01f93e7 compares a round's antenna violations with the routed database's own, and the clean build
+was resumed from the stage that changed (make kept every earlier stage by the content of its inputs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, extracted as sign-off extracts
+     - R7 routed
+     - R8 routed
+     - R8 after the timing ECO (round 1)
+   * - Setup, func, slow (ns, WNS / TNS, failing)
+     - -0.627 / -15.74 / 92
+     - -0.050 / -0.05 / 2 (engine)
+     - +0.154 / 0 / 0
+   * - Hold, slow / fast (ns, failing, scan_en free)
+     - +0.026 / -0.042 (4)
+     - -0.107 / -0.093 (14, scan data pins)
+     - +0.233 / +0.054 (0)
+   * - Pins over slew / capacitance limits
+     - 0 / 1
+     - 0 / 0
+     - 0 / 0
+   * - Antenna violations (check_antennas)
+     - 1 (a channel buffer input)
+     - 1 (a channel buffer input)
+     - 1
+
+The ECO round added 76 cells (hold buffers), resized none and rerouted 146 nets in 1,716 s on 12 threads.
 
 Not done: the engine was not placed in a fenced area. Its registers in R5 spanned about 550 x 545 um, and its
 180,000 um2 of cells need about 550 um square at the placement density, so a fence would not have shortened
 the loop by much.
+
+Sign-off of R8
+--------------
+
+``signoff run --record`` on the R8 layout (about an hour on 8 threads) passed slack in every mode and corner
+(42 items), clocks (16, so the port skew and clock slew misses of R5 are gone with the planned tree), LVS,
+routing, placement, macros, grid, bench, coverage, mutants and the constraint checks. It failed on three things,
+none of them timing:
+
+* The planned tree named each buffer's output net after the buffer. The routed netlist then holds a wire and a
+  cell of one name, which Yosys refuses to read::
+
+      ERROR: Cannot add cell `\cache_ctrl.data_capture_gate.cell_tree' because a signal with the same name
+      was already created
+
+  so rtl, structure, crossings, equiv, power, ir and the gate-level simulation of the final netlist could not
+  run, and sign-off's extraction left 50 of those clock nets without parasitics (parasitics check).
+* Four capture-tree roots drove 32 leaf buffers each, against a fanout limit of 8 (electrical)::
+
+      fanout/func/slow_1p08V_125C: 4 pins over; worst
+      clkbuf_0_cache_ctrl.data_capture_gate.cell_tree_h0_b0_tap/X 32 (at most 8)
+
+* The antenna net that repair had left (antenna check, ratio 212.13 against 200).
+
+Commit 0be9a99 names the planned nets apart from their buffers, splits any clock driver over eight loads
+along its channel into groups behind new buffers (four drivers in this layout, worst fanout 8 afterwards), and
+makes every channel buffer a buf_8, whose input gate area (0.725 um2 against 0.315 um2) brings that wire's ratio
+to about 92. Run R9 builds it.

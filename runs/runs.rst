@@ -88,3 +88,14 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - 0
      - 49,976 at global route
      - not counted
+   * - R8 estimates at sign-off's scale, round key mixed on its own, after the timing ECO
+       (r08_estimates_and_round_key_mix.rst)
+     - 01f93e7
+     - timing ECO on the routed database, extracted as sign-off
+     - +0.154
+     - 0
+     - +0.054
+     - 0
+     - 0 (one antenna violation)
+     - 51,908 at global route
+     - not counted

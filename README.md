@@ -12,10 +12,13 @@ on IHP SG13G2 at 140 MHz.
 The picture shows the routed design of run R5: decrypt engine red, fill buffers blue, tweak encryptor green,
 AXI read unit orange, cache control purple, APB grey, logic shared between units yellow, SRAM macros light grey.
 
-**Status: not signed off.** The whole sign-off run of run R5 ends SIGNOFF FAIL: 26 checks pass and three fail,
-slack, electrical and clocks. Each miss stands in signoff/pending with its figure, and a run of those three
-checks with the list reports them as open. The RTL is frozen. The ECO revision is built and routed on the base
-layout of run R4 and is not signed off either.
+**Status: not signed off.** The last whole sign-off run is that of run R8 (`make signoff` in a fresh clone at
+commit 01f93e7): SIGNOFF FAIL. Timing is met, since slack passes in every mode and corner and so do the clock
+checks, LVS and routing. The failures are a netlist name clash in the planned clock tree, which stopped seven
+checks from reading the routed netlist and left 50 clock nets without parasitics, four clock drivers over the
+fanout limit, and one antenna violation. Each stands in signoff/pending. Commit 0be9a99 fixes all three, and
+run R9 of that commit had reached detailed routing when this README was written. The ECO revision is built and
+routed on the base layout of run R4 and is not signed off either.
 
 ## Targets and results
 
@@ -51,35 +54,40 @@ no violation, antennas, IR drop, power), DRC with the kit's deck (density not ch
 constraints (sdc, constrained, exceptions, corners, parasitics). The SRAM read-data pins are now within their
 capacitance limit (68 over in R4), because the capture flops are fixed beside their pins.
 
-Open, each in signoff/pending (run records R5 and R6 give the detail):
+Open (run records R5 to R8 give the detail), each in signoff/pending:
 
-- Setup at the slow corner in `func`: 115 endpoints miss by up to 0.95 ns. The worst run from the fill buffer's
-  plaintext select to the R skid and output registers (30), then the decrypt engine's round loop (73), whose
-  logic still spreads down the corridor, and a few SRAM address and write paths (9).
-- Clocks: the capture flops' clock leaves were split by channel buffers at the channel mouths, so they are
-  clocked up to 1.8 ns after the registers' mean (port skew) and 7 of their clock pins exceed 150 ps of slew at
-  the typical corner. The same late clock costs one reset-removal check 0.001 ns in shift at the fast corner.
-  The planned clock tree of run R6 (commit 6f7b74d), with one tap inside each channel, gives 0.19 ns of register
-  skew and routes globally with no overflow, but it has not been detail-routed or signed off.
-- Electrical: one data net at 2.63 ns of slew (a weak driver ahead of a channel buffer) and one SRAM address pin
-  at 0.633 ns against 0.595 ns.
-- `make signoff` has not been run from a clean checkout in one go. The R5 layout was built by the flow's stage
-  scripts run one by one in a separate build folder, with detailed routing on 8 threads, where make pins 12.
+- Netlist reads and parasitics (R8). The planned clock tree named each buffer's net after the buffer, so
+  rtl, structure, crossings, equiv, power, ir and the final gate-level simulation could not read the routed
+  netlist, and 50 clock nets had no parasitics. Fixed in 0be9a99, not yet signed off.
+- Fanout (R8): four capture-tree roots drive 32 leaf buffers against a limit of 8. Fixed in 0be9a99 by
+  splitting them, not yet signed off.
+- Antennas (R8): one channel wire at a buf_4 input, ratio 212 against 200, which antenna repair did not mend.
+  Channel buffers are buf_8 from 0be9a99, not yet signed off.
+- The SRAM clock offset is still the planned 0.5 ns. `make clock-figures` now reports the SRAM read and write
+  slack from sign-off's parasitics and the offset that would balance them.
 - The ECO revision was routed only on the R4 base. There its setup at the slow corner misses by 0.894 ns, and
-  detailed routing of the patch rerouted about 540 unchanged nets.
+  detailed routing of the patch rerouted about 540 unchanged nets. Release 1.0 is not made.
+
+Timing in R8, extracted as sign-off extracts it: setup -0.050 ns on two engine endpoints and hold -0.107 ns on
+14 scan data pins after detailed routing, and +0.154 ns and +0.054 ns after the timing ECO stage, which added 76
+cells. Sign-off's slack check then passed all 42 items. In R5, setup had missed by 0.949 ns on 115 endpoints.
 
 The project's own checks pass on the R5 layout: the scan shift through all nine chains, the four-state reset
 simulation, nothing on TopMetal2, and at most 7 sinks on every clock leaf under the ECO's gates (review finding
 R6). The one surviving mutant is argued, not proved, to change no port. In a mutant draw with seed 8 the
-`resets` run fails with no mutant switched on ("PREADY not low right after the APB reset was asserted"), on the
-base RTL as well; this is not yet explained and is listed in doc/test_plan.rst. The limits in signoff/ are the
-specification's, and none is relaxed.
+`resets` run fails with no mutant switched on ("PREADY not low right after the APB reset was asserted"). The
+cause is a race: the bench asserts the APB reset exactly on an APB clock edge, and in the netlist that the mutant
+harness simulates, PREADY falls in the same time step as the bench's check (doc/test_plan.rst, Known miss). The
+bench is not yet changed. The limits in signoff/ are the specification's, and none is relaxed.
 
 ## RTL freeze
 
 The RTL is frozen at commit 8179ce4. Its synthesis sets the outline at 1.6:1 and 52% utilization: a die of
 2116.80 x 1323.00 um and a core of 2068.80 x 1292.76 um (doc/plan.rst). From here an RTL change needs a reason
-from a report, a review finding or a failing test.
+from a report, a review finding or a failing test. One change has been made since: the decrypt engine mixes the
+round key on its own and adds it as one more leaf of each InvMixColumns XOR tree (commit 1de93ba), because the
+round loop was the worst setup class in run R7. The new engine was proved equivalent to the old one with Yosys
+(runs/r08_estimates_and_round_key_mix.rst).
 
 ## Tools
 
@@ -94,7 +102,7 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (De
 | `make ci` | the test command of every landing: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the ECO revision's `lock,design,bench`, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make bench` | the top-level testbench runs |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make gds` | every flow stage from synthesis to the GDS, into build/yarra_xip/ (about two hours, most of it detailed routing) |
+| `make gds` | every flow stage from synthesis to the GDS, into build/yarra_xip/: synthesis, floorplan, placement, scan stitching, clock trees, repair, global and detailed routing, the timing ECO on the routed database, fill (about three hours, most of it detailed routing) |
 | `make signoff` | `make gds`, the whole `signoff run`, the own checks, then the ECO revision and its sign-off |
 | `make own-checks` | scan shift, four-state reset, TopMetal2, clock leaves and clock figures on the built layout |
 | `make picture` | the layout picture |
