@@ -112,10 +112,11 @@ the loop by much.
 Sign-off of R8
 --------------
 
-``signoff run --record`` on the R8 layout (about an hour on 8 threads) passed slack in every mode and corner
-(42 items), clocks (16, so the port skew and clock slew misses of R5 are gone with the planned tree), LVS,
-routing, placement, macros, grid, bench, coverage, mutants and the constraint checks. It failed on three things,
-none of them timing:
+``signoff run --record`` on the R8 layout (about 70 minutes on 8 threads, 40 of them DRC) ended SIGNOFF FAIL
+with 18 checks passed. It passed slack in every mode and corner (42 items; setup +0.154 ns, hold +0.021 ns),
+clocks (16, so the port skew and clock slew misses of R5 are gone with the planned tree), DRC with the kit's
+deck, LVS, routing, placement, macros, grid, goals, bench, coverage, mutants and the constraint checks. It
+failed on three things, none of them timing:
 
 * The planned tree named each buffer's output net after the buffer. The routed netlist then holds a wire and a
   cell of one name, which Yosys refuses to read::
@@ -136,3 +137,7 @@ Commit 0be9a99 names the planned nets apart from their buffers, splits any clock
 along its channel into groups behind new buffers (four drivers in this layout, worst fanout 8 afterwards), and
 makes every channel buffer a buf_8, whose input gate area (0.725 um2 against 0.315 um2) brings that wire's ratio
 to about 92. Run R9 builds it.
+
+The project's scan-shift and four-state checks failed on the same name clash (Icarus: "has already been declared
+in this scope"); the TopMetal2 and clock-leaf checks passed. The clock figures of this run rest on a SPEF in which
+50 clock nets have no parasitics, so they are not used.

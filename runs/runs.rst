@@ -88,14 +88,13 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - 0
      - 49,976 at global route
      - not counted
-   * - R8 estimates at sign-off's scale, round key mixed on its own, after the timing ECO
-       (r08_estimates_and_round_key_mix.rst)
+   * - R8 estimates at sign-off's scale, round key mixed on its own, timing ECO (r08_estimates_and_round_key_mix.rst)
      - 01f93e7
-     - timing ECO on the routed database, extracted as sign-off
-     - +0.154
+     - GDS, whole sign-off run (SIGNOFF FAIL, not on timing)
+     - +0.154 (sign-off, extracted)
      - 0
-     - +0.054
+     - +0.021
      - 0
-     - 0 (one antenna violation)
+     - 0
      - 51,908 at global route
-     - not counted
+     - 58.9% (cells 786,758 um2 with the macros)

@@ -2,17 +2,16 @@ name,figure,value
 yarra_xip,bench_hit_latency_cycles,4
 yarra_xip,bench_miss_latency_cycles,13
 yarra_xip,bench_miss_line_cycles,22
-yarra_xip,cell_area_um2,796391
+yarra_xip,cell_area_um2,786758
 yarra_xip,core_area_um2,2.67446e+06
 yarra_xip,die_area_um2,2.80053e+06
 yarra_xip,die_aspect_ratio,1.6
 yarra_xip,excepted_endpoints,1568
 yarra_xip,exceptions,8
-yarra_xip,hold_slack_ns,-0.001255
+yarra_xip,hold_slack_ns,0.02052
 yarra_xip,max_delays_ns,7
 yarra_xip,period_ns,7.142
-yarra_xip,power_mw,49.0413
-yarra_xip,setup_slack_ns,-0.948624
-yarra_xip,synth_cells,82745
+yarra_xip,setup_slack_ns,0.154128
+yarra_xip,synth_cells,84937
 yarra_xip,timed_endpoints,30100
-yarra_xip,wire_length_um,3.61507e+06
+yarra_xip,wire_length_um,3.61229e+06

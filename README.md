@@ -9,7 +9,7 @@ on IHP SG13G2 at 140 MHz.
 
 ![Placed layout, cells coloured by unit](doc/layout.png)
 
-The picture shows the routed design of run R5: decrypt engine red, fill buffers blue, tweak encryptor green,
+The picture shows the routed design of run R8 (commit 01f93e7): decrypt engine red, fill buffers blue, tweak encryptor green,
 AXI read unit orange, cache control purple, APB grey, logic shared between units yellow, SRAM macros light grey.
 
 **Status: not signed off.** The last whole sign-off run is that of run R8 (`make signoff` in a fresh clone at
@@ -22,25 +22,25 @@ routed on the base layout of run R4 and is not signed off either.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of run R5 (`signoff run signoff/yarra_xip.toml --record`) on the
-layout built by the flow of commit 819714f, unless the source column says otherwise. Timing is sign-off's:
-extracted parasitics, 5% OCV, slow, typical and fast corners, each mode alone.
+Figures come from the whole sign-off run of run R8 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone, at
+commit 01f93e7), unless the source column says otherwise. Timing is sign-off's: extracted parasitics, 5% OCV,
+slow, typical and fast corners, each mode alone.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz (7.142 ns) | missed: WNS -0.949 ns, 115 of 10,191 endpoints, TNS -22.66 ns | sign-off `slack` |
-| APB clock | 50 MHz | met | sign-off `slack` |
-| Scan shift | 25 MHz | met | sign-off `slack` |
-| Hold, every corner and mode | met | missed by 0.001 ns on one reset removal (shift, fast); every other check met | sign-off `slack` |
-| Crossings and asynchronous resets | 7.0 ns | met | sign-off `slack`, `crossings` |
+| Core clock, slow corner | 140 MHz (7.142 ns) | met: worst setup slack +0.154 ns, on parasitics that lack 50 planned clock nets (see Open) | sign-off `slack` (R8) |
+| APB clock | 50 MHz | met | sign-off `slack` (R8) |
+| Scan shift | 25 MHz | met | sign-off `slack` (R8) |
+| Hold, every corner and mode | met | met: worst +0.021 ns, with the same caveat | sign-off `slack` (R8) |
+| Crossings and asynchronous resets | 7.0 ns | met in `slack`; `crossings` could not read the R8 netlist (R5: met) | sign-off `slack`, `crossings` |
 | Hit latency, AR to first R beat | 5 cycles | 4 | bench `latency` |
 | Miss latency, last ciphertext beat to R | 14 cycles | 13 | bench `latency` |
 | Sustained sequential misses | 22 cycles per line | 22.0 | bench `workload` |
-| Outline | 1.6:1, long edge north, 52% | 2116.80 x 1323.00 um (1.600), 51.6% at the floorplan | sign-off `goals` |
-| Size (an estimate) | about 32,000 placed cells | 50,430 placed, 39,573 synthesized logic cells and flops (doc/plan.rst, Planned size) | own count of run R5 |
-| Static IR drop, fed at assumed chip straps | 3% per rail | 0.14% (1.7 mV), fed at assumed 100 um TopMetal2 straps (doc/integration.rst) | sign-off `ir` |
-| Power at the workload | none | 49.0 mW at 140 MHz | sign-off `power` |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 10 of 10 runs, 99.2% lines, 98.7% branches, mutants 29 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| Outline | 1.6:1, long edge north, 52% | 2116.80 x 1323.00 um (1.600), 52.2% at the floorplan | sign-off `goals` (R8) |
+| Size (an estimate) | about 32,000 placed cells | 51,908 placed at global routing, 41,017 synthesized logic cells and flops (doc/plan.rst, Planned size) | own count of run R8 |
+| Static IR drop, fed at assumed chip straps | 3% per rail | not read in R8 (netlist name clash); R5: 0.14% (1.7 mV) at assumed 100 um TopMetal2 straps (doc/integration.rst) | sign-off `ir` |
+| Power at the workload | none | not read in R8; R5: 49.0 mW at 140 MHz | sign-off `power` |
+| Testbench, coverage, mutants | pass, 90% lines and branches | every run passes (14 of 14 bench items), coverage passes, mutants 29 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` (R8) |
 | ECO size | at most 400 cells added or moved | 322 added, 0 moved, on the base of run R4 | ECO sign-off `frozen`, `goals` |
 
 `SBOX_COLUMNS` is 16 rather than 8 because at 8 an isolated sequential miss from a 200 MB/s flash misses the
@@ -48,11 +48,11 @@ extracted parasitics, 5% OCV, slow, typical and fast corners, each mode alone.
 
 ## What is closed and what is open
 
-Closed in run R5: function (bench, coverage, mutants, gate-level simulation), logic (size, structure,
-equivalence with the synthesized netlist and the RTL, crossings), layout (placement, macros, grid, routing with
-no violation, antennas, IR drop, power), DRC with the kit's deck (density not checked), LVS, and the
-constraints (sdc, constrained, exceptions, corners, parasitics). The SRAM read-data pins are now within their
-capacitance limit (68 over in R4), because the capture flops are fixed beside their pins.
+Closed in run R8: function (bench, coverage, mutants), size, layout (placement, macros, grid, routing with no
+violation), DRC with the kit's deck (density not checked), LVS, timing (slack in every mode and corner, clocks,
+corners) and the constraints (sdc, constrained, exceptions), and the outline goals. The checks that read the
+routed netlist (rtl, structure, crossings, equiv, gate-level simulation, power, IR) could not run on R8; all of
+them passed on R5.
 
 Open (run records R5 to R8 give the detail), each in signoff/pending:
 
@@ -72,9 +72,9 @@ Timing in R8, extracted as sign-off extracts it: setup -0.050 ns on two engine e
 14 scan data pins after detailed routing, and +0.154 ns and +0.054 ns after the timing ECO stage, which added 76
 cells. Sign-off's slack check then passed all 42 items. In R5, setup had missed by 0.949 ns on 115 endpoints.
 
-The project's own checks pass on the R5 layout: the scan shift through all nine chains, the four-state reset
-simulation, nothing on TopMetal2, and at most 7 sinks on every clock leaf under the ECO's gates (review finding
-R6). The one surviving mutant is argued, not proved, to change no port. In a mutant draw with seed 8 the
+On the R8 layout the project's TopMetal2 and clock-leaf checks pass (nothing on TopMetal2, at most 7 sinks on
+every clock leaf under the ECO's gates, review finding R6), and the scan shift and four-state checks fail
+because Icarus can't compile the netlist with the name clash. All four passed on R5. The one surviving mutant is argued, not proved, to change no port. In a mutant draw with seed 8 the
 `resets` run fails with no mutant switched on ("PREADY not low right after the APB reset was asserted"). The
 cause is a race: the bench asserts the APB reset exactly on an APB clock edge, and in the netlist that the mutant
 harness simulates, PREADY falls in the same time step as the bench's check (doc/test_plan.rst, Known miss). The
