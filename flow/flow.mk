@@ -114,12 +114,21 @@ route: grt
 	  $(call flow_tcl,5_2_route,$(FLOW_SCRIPTS)/detail_route.tcl,ROUTE_THREADS=12),ROUTE_THREADS=12)
 
 # Timing ECO on the routed database, in rounds judged on sign-off's extraction
+# The flow constrains every stage in functional mode, where the reset ports
+# have no hold check. While shifting they are timed as inputs, and R10 missed
+# removal on the reset synchronizer by 22 ps at the fast corner, so a second
+# pass repairs in shift mode.
+ROUTE_ECO_FUNC = ROUTE_THREADS=12 ECO_START=5_2_route.odb ECO_STAGE=5_3_eco
+ROUTE_ECO_SHIFT = ROUTE_THREADS=12 ECO_START=5_3_eco.odb ECO_STAGE=5_4_eco MODE=shift
+
 route_eco: route
 	$(call flow_stage,5_3_eco,$(FLOW_OUT)/5_2_route.odb $(FLOW_SCRIPTS)/route_eco.tcl $(FLOW_SCRIPTS)/channel_buffers.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC),$(FLOW_OUT)/5_3_eco.odb,\
-	  $(call flow_tcl,5_3_eco,$(FLOW_SCRIPTS)/route_eco.tcl,ROUTE_THREADS=12),ROUTE_THREADS=12)
+	  $(call flow_tcl,5_3_eco,$(FLOW_SCRIPTS)/route_eco.tcl,$(ROUTE_ECO_FUNC)),$(ROUTE_ECO_FUNC))
+	$(call flow_stage,5_4_eco,$(FLOW_OUT)/5_3_eco.odb $(FLOW_SCRIPTS)/route_eco.tcl $(FLOW_SCRIPTS)/channel_buffers.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC),$(FLOW_OUT)/5_4_eco.odb,\
+	  $(call flow_tcl,5_4_eco,$(FLOW_SCRIPTS)/route_eco.tcl,$(ROUTE_ECO_SHIFT)),$(ROUTE_ECO_SHIFT))
 
 final: route_eco
-	$(call flow_stage,6_final,$(FLOW_OUT)/5_3_eco.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/6_final.odb,\
+	$(call flow_stage,6_final,$(FLOW_OUT)/5_4_eco.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/6_final.odb,\
 	  $(call flow_tcl,6_final,$(FLOW_SCRIPTS)/final.tcl))
 
 # GDS by the ORFS merge step, which streams the DEF with the kit's cell and SRAM layouts

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-flow_load 5_3_eco.odb slow
+flow_load 5_4_eco.odb slow
 set block [ord::get_db_block]
 
 # Fill

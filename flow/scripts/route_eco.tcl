@@ -1,10 +1,12 @@
-# Timing ECO on the routed database: repair on extracted parasitics, then incremental routing
+# Timing ECO on the routed database in the mode of MODE: repair on extracted parasitics, then incremental routing
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] channel_buffers.tcl]
 if {[info exists ::env(ROUTE_THREADS)]} { set_thread_count $::env(ROUTE_THREADS) }
 set ::clock_tree_built 1
-flow_load 5_2_route.odb
+set stage $::env(ECO_STAGE)
+set start $::env(ECO_START)
+flow_load $start
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Flops keep their size. A larger flop seldom fits beside its locked
 # neighbours, and the legalizer moved such flops up to 170 um away.
@@ -14,6 +16,10 @@ keep_fixed_cells
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 set scan_en [get_ports scan_en]
+
+# Sign-off holds scan_en at 0 in functional mode and at 1 while shifting.
+# Only hold is read with it free.
+set scan_en_held [expr {$::env(MODE) eq "shift"}]
 
 # Extraction as at sign-off
 # Sign-off extracts with the platform's rules and the tech LEF's cut
@@ -54,9 +60,9 @@ proc extract_corners {database} {
 }
 
 # Figures
-# Setup and the electrical limits are read with scan_en held at 0, as in
-# functional sign-off, and hold with scan_en free, so that the shift paths
-# into the scan data pins are seen too.
+# Setup and the electrical limits are read with scan_en held as sign-off
+# holds it, and hold with scan_en free, so that both sides of every scan
+# mux are seen.
 proc endpoint_class {pin} {
   switch -regexp -- $pin {
     {^decrypt_engine\.} { return engine }
@@ -68,7 +74,7 @@ proc endpoint_class {pin} {
   }
 }
 
-set figure_file $reports/5_3_eco_figures.tsv
+set figure_file $reports/${stage}_figures.tsv
 set figure_names {setup_wns setup_tns setup_failing hold_wns_slow hold_wns_fast hold_failing
   slew_over capacitance_over engine tweak r_output splitter sram other}
 set file [open $figure_file w]
@@ -76,8 +82,8 @@ puts $file [join [concat step $figure_names] \t]
 close $file
 
 proc timing_figures {step} {
-  global scan_en reports figure_file figure_names
-  set_case_analysis 0 $scan_en
+  global scan_en scan_en_held reports figure_file figure_names stage
+  set_case_analysis $scan_en_held $scan_en
   set figures [dict create setup_wns [format %.3f [sta::worst_slack -max -corner slow]] \
     setup_tns [format %.2f [sta::total_negative_slack -max -corner slow]] \
     setup_failing [sta::endpoint_violation_count max]]
@@ -90,7 +96,7 @@ proc timing_figures {step} {
     dict incr figures $class
     if {![dict exists $worst $class]} { dict set worst $class [$path pin] }
   }
-  set report $reports/5_3_eco_setup_$step.txt
+  set report $reports/${stage}_setup_$step.txt
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     -digits 3 -corner slow > $report
   dict for {class pin} $worst {
@@ -103,15 +109,15 @@ proc timing_figures {step} {
 
   dict set figures slew_over [sta::max_slew_violation_count]
   dict set figures capacitance_over [sta::max_capacitance_violation_count]
-  report_check_types -max_slew -max_capacitance -violators -verbose > $reports/5_3_eco_electrical_$step.txt
+  report_check_types -max_slew -max_capacitance -violators -verbose > $reports/${stage}_electrical_$step.txt
 
   unset_case_analysis $scan_en
   dict set figures hold_wns_slow [format %.3f [sta::worst_slack -min -corner slow]]
   dict set figures hold_wns_fast [format %.3f [sta::worst_slack -min -corner fast]]
   dict set figures hold_failing [sta::endpoint_violation_count min]
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
-    -digits 3 -corner fast > $reports/5_3_eco_hold_$step.txt
-  set_case_analysis 0 $scan_en
+    -digits 3 -corner fast > $reports/${stage}_hold_$step.txt
+  set_case_analysis $scan_en_held $scan_en
 
   puts [format "%s: setup WNS %s ns TNS %s ns (%d failing), hold WNS %s ns slow %s ns fast (%d failing),\
     %d pins over slew, %d over capacitance" $step \
@@ -146,7 +152,7 @@ proc gains {figures best} {
 }
 
 proc router_violations {} {
-  set report $::env(FLOW_BUILD)/reports/5_3_eco_drc.rpt
+  set report $::env(FLOW_BUILD)/reports/${::stage}_drc.rpt
   if {![file exists $report]} { return 0 }
   set file [open $report]
   set count [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
@@ -232,7 +238,7 @@ proc legalize {cells_before} {
 # A net that then joins two parts of a stack is split at the channel
 # mouths, and the setup repair after that only sizes cells.
 proc repair_and_legalize {setup buffering cells_before} {
-  global scan_en channel_nets
+  global scan_en scan_en_held channel_nets
   if {$setup && $buffering} {
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
   } elseif {$setup} {
@@ -247,7 +253,7 @@ proc repair_and_legalize {setup buffering cells_before} {
 
   unset_case_analysis $scan_en
   repair_timing -hold -hold_margin 0.05 -repair_tns 100
-  set_case_analysis 0 $scan_en
+  set_case_analysis $scan_en_held $scan_en
   legalize $cells_before
   puts [format "Estimated after legalization: setup WNS %.3f ns, TNS %.2f ns" \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
@@ -259,15 +265,15 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-set route_args [list -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 30 -or_seed 42 -verbose 1]
+set route_args [list -output_drc $reports/${stage}_drc.rpt -droute_end_iter 30 -or_seed 42 -verbose 1]
 
 # Before
-extract_corners $::env(FLOW_BUILD)/5_2_route.odb
+extract_corners $::env(FLOW_BUILD)/$start
 set before [timing_figures before]
 set best_figures $before
-set best_database $::env(FLOW_BUILD)/5_2_route.odb
+set best_database $::env(FLOW_BUILD)/$start
 set channel_nets [channel_count]
-set antennas_before [check_antennas -report_file $reports/5_3_eco_antennas_before.txt]
+set antennas_before [check_antennas -report_file $reports/${stage}_antennas_before.txt]
 puts "Before: $channel_nets nets join two parts of a stack, $antennas_before antenna violations"
 
 # Rounds
@@ -287,7 +293,7 @@ for {set round 1} {$round <= 4 && [open_count $best_figures]} {incr round} {
   # repair_design runs first in every round, even with no limit missed.
   # Without it, repair_timing on a loaded routed database builds its buffer
   # trees from the global routes and stops with RSZ-0074.
-  set_case_analysis 0 $scan_en
+  set_case_analysis $scan_en_held $scan_en
   repair_design -cap_margin 40 -slew_margin 20
 
   # Setup and hold
@@ -338,14 +344,14 @@ for {set round 1} {$round <= 4 && [open_count $best_figures]} {incr round} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  set congestion $reports/5_3_eco_congestion_$round.rpt
+  set congestion $reports/${stage}_congestion_$round.rpt
   file delete $congestion
   global_route -end_incremental -congestion_report_file $congestion
   if {[file exists $congestion] && [file size $congestion]} {
     puts "Round $round: incremental global routing overflows (see $congestion), keeping [file tail $best_database]"
     break
   }
-  file delete $reports/5_3_eco_drc.rpt
+  file delete $reports/${stage}_drc.rpt
   detailed_route {*}$route_args
   set violations [router_violations]
 
@@ -355,19 +361,19 @@ for {set round 1} {$round <= 4 && [open_count $best_figures]} {incr round} {
   # already had and that repair could not mend there is not held against the
   # round.
   for {set pass 0} {$pass < 5} {incr pass} {
-    set antennas [check_antennas -report_file $reports/5_3_eco_antennas_${round}_$pass.txt]
+    set antennas [check_antennas -report_file $reports/${stage}_antennas_${round}_$pass.txt]
     puts "Round $round, antenna pass $pass: $antennas violating nets, $antennas_before before"
     if {$antennas <= $antennas_before} break
     repair_antennas -ratio_margin 10
-    file delete $reports/5_3_eco_drc.rpt
+    file delete $reports/${stage}_drc.rpt
     detailed_route {*}$route_args
     set violations [router_violations]
   }
-  set antennas [check_antennas -report_file $reports/5_3_eco_antennas_$round.txt]
+  set antennas [check_antennas -report_file $reports/${stage}_antennas_$round.txt]
   global_connect
 
   # After
-  set database $::env(FLOW_BUILD)/5_3_eco_round$round.odb
+  set database $::env(FLOW_BUILD)/${stage}_round$round.odb
   fixed_cells_back
   write_db $database
   extract_corners $database
@@ -390,8 +396,8 @@ for {set round 1} {$round <= 4 && [open_count $best_figures]} {incr round} {
 # A layout that no round improved goes on unchanged: sign-off reports what
 # stays open.
 if {[open_count $before] && $best_figures eq $before} {
-  puts "No round improved on 5_2_route.odb, which goes on unchanged"
+  puts "No round improved on $start, which goes on unchanged"
 }
-file copy -force $best_database $::env(FLOW_BUILD)/5_3_eco.odb
-file delete {*}[glob -nocomplain $::env(FLOW_BUILD)/5_3_eco_round*.odb]
-puts "5_3_eco.odb from [file tail $best_database]: [open_count $best_figures] open items, [open_count $before] before"
+file copy -force $best_database $::env(FLOW_BUILD)/$stage.odb
+file delete {*}[glob -nocomplain $::env(FLOW_BUILD)/${stage}_round*.odb]
+puts "$stage.odb from [file tail $best_database]: [open_count $best_figures] open items, [open_count $before] before"
