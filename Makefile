@@ -30,12 +30,18 @@ test-model:
 
 # Whole sign-off from a clean checkout: the base revision, its sign-off and
 # own checks, then the ECO revision on the base's routed database, its
-# sign-off and its gate-level checks; any failure fails the target
+# sign-off and its gate-level checks; any failure fails the target.
+# The ECO layout needs only the base's final database, so it is built on its
+# own cores while the base is signed off, with its output in a log.
+ECO_GDS_LOG := build/eco/make_eco_gds.log
+
 signoff: gds
 	status=0; \
+	mkdir -p $(dir $(ECO_GDS_LOG)); \
+	$(MAKE) eco-gds > $(ECO_GDS_LOG) 2>&1 & eco_layout=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-gds || status=1; \
+	wait $$eco_layout || { tail -20 $(ECO_GDS_LOG); echo "eco-gds failed, see $(ECO_GDS_LOG)"; status=1; }; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-gate-checks || status=1; \
 	exit $$status
