@@ -117,6 +117,23 @@ if {$corner eq "slow" && [info exists macro_offset(clk_core)]} {
   figure clk_core sram_read_slack_ns [format %.3f $read_slack]
   figure clk_core sram_write_slack_ns [format %.3f $write_slack]
   figure clk_core macro_offset_balanced_ns [format %.3f [expr {$macro_offset(clk_core) + ($read_slack - $write_slack) / 2}]]
+
+  # ECO reserve
+  # The functional ECO puts its ciphertext select ahead of the engine's
+  # output register, so the plan keeps 0.4 ns of setup slack there.
+  set reserve {}
+  foreach inst [$block getInsts] {
+    # The database escapes the brackets of a flattened register's name
+    if {![regexp {^decrypt_engine\.out_data\\?\[} [$inst getName]]} continue
+    set slack [get_property [sta::find_pin "[$inst getName]/D"] slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} { lappend reserve $slack }
+  }
+  if {![llength $reserve]} {
+    puts "FAIL: no timed path into the engine's output register at the slow corner"
+    exit 1
+  }
+  figure clk_core eco_reserve_slack_ns [format %.3f [tcl::mathfunc::min {*}$reserve]]
+  figure clk_core eco_reserve_registers [llength $reserve]
   unset_case_analysis [get_ports scan_en]
 }
 
