@@ -7,10 +7,8 @@ or west edge, the supplies are TopMetal1 stripes, and everything on TopMetal2 be
 ports and registers do is specified in the interface document. Measured figures below name the run that
 measured them, and the record of that run has the detail.
 
-The block is not signed off yet. The routed layout of run R4 misses setup at the slow corner by 0.801 ns
-(346 endpoints), and 68 SRAM read-data pins are over their capacitance limit and three write-data pins over
-their slew limit. Its views serve floorplanning and early chip timing until a layout that passes sign-off
-replaces them.
+The base revision passed sign-off in run R11, and its views come from that layout. The ECO revision is built
+on the same base by the same run and is not signed off yet (see ECO revision below).
 
 Outline and pins
 ----------------
@@ -100,16 +98,16 @@ from ``signoff/yarra_xip.feed.toml``.
      - Value
      - Run
    * - Static IR drop of the block, worse rail, at the assumed straps
-     - 0.18% (2.2 mV)
-     - R4, sign-off ``ir``
+     - 0.13% (1.6 mV, VSS)
+     - R11, sign-off ``ir``
    * - The specification's limit per rail, block and chip together
      - 3%
      -
    * - Power at the sign-off workload, 140 MHz
-     - 46.9 mW, of which the clock 15.6 mW
-     - R4, sign-off ``power``
+     - 44.3 mW, of which the clock 9.6 mW
+     - R11, sign-off ``power``
 
-The 0.18% is the block's own share, from the straps down to its cells. The chip's drop from its supply to the
+The 0.13% is the block's own share, from the straps down to its cells. The chip's drop from its supply to the
 straps over the block adds to it, so the chip may use about 2.8% of each rail for its own part. The figure holds
 only if the chip's straps over the block are at least as dense as assumed. For a coarser pitch or another phase
 the block's drop must be measured again. ``make feed-points FEED_PITCH=P FEED_TOML=signoff/yarra_xip.feed.toml``
@@ -120,7 +118,7 @@ Keep-outs
 ---------
 
 TopMetal2 and TopVia2 belong to the chip. The block draws nothing on either, which ``make check-topmetal2``
-confirmed on the GDS of run R4. The LEF abstract obstructs Metal1 to Metal5 over the whole outline except around
+confirmed on the GDS of run R11. The LEF abstract obstructs Metal1 to Metal5 over the whole outline except around
 the signal pins, and TopMetal1 except for the supply stripes. Chip routes can therefore cross the block only on
 TopMetal2, and no chip cell can be placed inside the outline. The abstract sets no halo of its own.
 
@@ -130,7 +128,7 @@ TopMetal2 and can't check this itself, so the chip measures it on its own layout
 
 Two checks are left to the chip. The LEF carries no antenna figures for the pins, so the chip's antenna check
 can't count the block's gates on a net that crosses its edge, and such nets must be protected on the chip's side.
-Density was not checked on the block (run R4), so the chip's density check is the first to cover the block's
+The sign-off's DRC of the block did not check density (run R11), so the chip's density check is the first to cover the block's
 layers.
 
 Clocks
@@ -161,26 +159,26 @@ no phase relation between them. Each clock feeds a tree of its own inside the bl
 .. list-table::
    :header-rows: 1
 
-   * - Clock figure, run R4, with the sign-off's extracted parasitics
+   * - Clock figure, run R11, with the sign-off's extracted parasitics
      - Slow
      - Fast
    * - ``clk_core`` insertion delay, min / mean / max (ns)
-     - 1.834 / 2.079 / 2.268
-     - 0.839 / 0.951 / 1.053
+     - 1.709 / 1.856 / 1.998
+     - 0.746 / 0.788 / 0.863
    * - ``clk_core`` skew over the registers (ns)
-     - 0.434
-     - 0.214
+     - 0.289
+     - 0.117
    * - ``clk_apb`` insertion delay mean, skew (ns)
-     - 0.970, 0.064
-     - 0.415, 0.036
+     - 0.970, 0.147
+     - 0.415, 0.081
 
-The figures come from the record of run R4, which gives none for the typical corner. ``make clock-figures``
-measures them again on the final layout.
+``make clock-figures`` measured them on the final layout of run R11, at the slow and fast corners only. The
+sign-off's mean arrival of ``clk_core`` at the typical corner was 1.175 ns.
 
 Note that the port budgets below count from the mean clock arrival at the block's registers, not from the
 clock pin. The chip's clock tree should therefore treat each clock pin of the block as a sink with the mean
 insertion delay above, so that the registers at both ends of an AXI, flash or APB path are clocked together.
-A tree balanced to the pin instead clocks the block's registers about 2.1 ns late at the slow corner. The
+A tree balanced to the pin instead clocks the block's registers about 1.9 ns late at the slow corner. The
 block's inputs then gain that much setup time and lose as much hold time, and its outputs lose it as setup
 time. The Liberty models carry the insertion delay in their arcs, so chip timing with them shows the effect.
 
@@ -302,7 +300,7 @@ Test mode
 The block is full scan with mux-D flops (sg13g2_sdfrbpq) in nine chains. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. No chain mixes clocks, and every chain shifts on the rising edge of its clock.
 
-.. list-table:: Chains of the base layout (run R4)
+.. list-table:: Chains of the base layout (run R11)
    :header-rows: 1
 
    * - Chains
@@ -359,8 +357,8 @@ folder.
    * - ``yarra_xip.func.sdc``, ``yarra_xip.shift.sdc``
      - constraints of each mode, written out with the clock tree built
 
-The base revision's views are written from ``build/yarra_xip/6_final.odb`` and its GDS, which at present hold
-the layout of run R4. The ECO revision's views come from ``build/eco/yarra_xip/6_eco.odb``,
+The base revision's views are written from ``build/yarra_xip/6_final.odb`` and its GDS, which hold the layout of
+run R11. The ECO revision's views come from ``build/eco/yarra_xip/6_eco.odb``,
 which ``make eco-gds`` builds on the base's routed database. Where that database is missing, ``make handoff``
 stops at the revision with a message naming the file.
 
@@ -403,5 +401,5 @@ at the base's routed database, and the ECO is a script on that database that add
 Its seven new flops (PLAIN_BOOT and its read-back flop on ``clk_apb``, the core's copy and one bypass flag for
 each of the four fill-buffer entries on ``clk_core``) hang on existing clock leaves and join existing scan
 chains of their own clock. Chain 8 therefore has two flops more than in the base, and the ``clk_core`` chains
-five more between them. The ECO revision has its own sign-off configuration with the same locked limits. It has
-been routed only on the base layout of run R4, where it misses setup like the base, so it is not signed off.
+five more between them. The ECO revision has its own sign-off configuration with the same locked limits. Its
+layout on the R11 base was in detailed routing when these notes were written, so it is not signed off yet.

@@ -98,3 +98,23 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - 0
      - 51,908 at global route
      - 58.9% (cells 786,758 um2 with the macros)
+   * - R10 clean build of the renamed clock tree (r10_clean_build_shift_removal.rst)
+     - 8bd906f
+     - GDS, sign-off stopped in DRC (slack failed removal in shift mode)
+     - +0.107 (extracted as sign-off, routed)
+     - 0
+     - -0.022 (removal, shift, fast)
+     - 0
+     - 0
+     - 51,918
+     - 59.5%
+   * - R11 shift-mode timing ECO (r11_signoff_pass.rst)
+     - 438e509
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +0.109 (sign-off, extracted)
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 51,955
+     - 59.5% (cells 789,438 um2, macros 801,698 um2)

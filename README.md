@@ -9,76 +9,61 @@ on IHP SG13G2 at 140 MHz.
 
 ![Placed layout, cells coloured by unit](doc/layout.png)
 
-The picture shows the routed design of run R8 (commit 01f93e7): decrypt engine red, fill buffers blue, tweak encryptor green,
-AXI read unit orange, cache control purple, APB grey, logic shared between units yellow, SRAM macros light grey.
+The picture shows the routed base layout of run R11 (commit 438e509): decrypt engine red, fill buffers blue,
+tweak encryptor green, AXI read unit orange, cache control purple, APB grey, logic shared between units yellow,
+SRAM macros light grey.
 
-**Status: not signed off.** The last whole sign-off run is that of run R8 (`make signoff` in a fresh clone at
-commit 01f93e7): SIGNOFF FAIL. Timing is met, since slack passes in every mode and corner and so do the clock
-checks, LVS and routing. The failures are a netlist name clash in the planned clock tree, which stopped seven
-checks from reading the routed netlist and left 50 clock nets without parasitics, four clock drivers over the
-fanout limit, and one antenna violation. Each stands in signoff/pending. Commit 0be9a99 fixes all three, and
-run R9 of that commit had reached detailed routing when this README was written. The ECO revision is built and
-routed on the base layout of run R4 and is not signed off either.
+**Status: the base revision is signed off.** Run R11 (`make signoff SIGNOFF_FLAGS=--record` at commit 438e509)
+gave SIGNOFF PASS for `signoff/yarra_xip.toml`, and the project's own checks passed on its layout. The ECO revision is built by the same `make signoff` on the R11 base and was in detailed routing when this README was written, so it is not signed off yet.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of run R8 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone, at
-commit 01f93e7), unless the source column says otherwise. Timing is sign-off's: extracted parasitics, 5% OCV,
-slow, typical and fast corners, each mode alone.
+Figures come from run R11 (commit 438e509), unless the source column says otherwise. Timing is sign-off's:
+extracted parasitics, 5% OCV, slow, typical and fast corners, each mode alone. R11 reused the build folder of
+run R10, a build of the same design from a fresh clone with an empty folder, and ran the timing ECO stages,
+fill and sign-off again (runs/r11_signoff_pass.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz (7.142 ns) | met: worst setup slack +0.154 ns, on parasitics that lack 50 planned clock nets (see Open) | sign-off `slack` (R8) |
-| APB clock | 50 MHz | met | sign-off `slack` (R8) |
-| Scan shift | 25 MHz | met | sign-off `slack` (R8) |
-| Hold, every corner and mode | met | met: worst +0.021 ns, with the same caveat | sign-off `slack` (R8) |
-| Crossings and asynchronous resets | 7.0 ns | met in `slack`; `crossings` could not read the R8 netlist (R5: met) | sign-off `slack`, `crossings` |
+| Core clock, slow corner | 140 MHz (7.142 ns) | met: worst setup slack +0.109 ns (decrypt engine round loop) | sign-off `slack` |
+| APB clock | 50 MHz | met | sign-off `slack` |
+| Scan shift | 25 MHz | met: worst setup slack +5.281 ns | sign-off `slack` |
+| Hold, every corner and mode | met | met: worst +0.053 ns, fast corner | sign-off `slack` |
+| Crossings and asynchronous resets | 7.0 ns | met | sign-off `slack`, `crossings` |
 | Hit latency, AR to first R beat | 5 cycles | 4 | bench `latency` |
 | Miss latency, last ciphertext beat to R | 14 cycles | 13 | bench `latency` |
 | Sustained sequential misses | 22 cycles per line | 22.0 | bench `workload` |
-| Outline | 1.6:1, long edge north, 52% | 2116.80 x 1323.00 um (1.600), 52.2% at the floorplan | sign-off `goals` (R8) |
-| Size (an estimate) | about 32,000 placed cells | 51,908 placed at global routing, 41,017 synthesized logic cells and flops (doc/plan.rst, Planned size) | own count of run R8 |
-| Static IR drop, fed at assumed chip straps | 3% per rail | not read in R8 (netlist name clash); R5: 0.14% (1.7 mV) at assumed 100 um TopMetal2 straps (doc/integration.rst) | sign-off `ir` |
-| Power at the workload | none | not read in R8; R5: 49.0 mW at 140 MHz | sign-off `power` |
-| Testbench, coverage, mutants | pass, 90% lines and branches | every run passes (14 of 14 bench items), coverage passes, mutants 29 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` (R8) |
-| ECO size | at most 400 cells added or moved | 322 added, 0 moved, on the base of run R4 | ECO sign-off `frozen`, `goals` |
+| Outline | 1.6:1, long edge north, 52% | 2116.80 x 1323.00 um (1.600), 52.2% at the floorplan, 59.5% placed | sign-off `goals`, own count |
+| Size (an estimate) | about 32,000 placed cells | 51,955 placed, 40,669 synthesized logic cells and flops (doc/plan.rst, Planned size) | sign-off `size`, `placement` |
+| Static IR drop, fed at assumed chip straps | 3% per rail | 0.13% (1.6 mV, VSS) at assumed 100 um TopMetal2 straps (doc/integration.rst) | sign-off `ir` |
+| Power at the workload | none | 44.3 mW at 140 MHz, typical corner, of which the clock 9.6 mW | sign-off `power` |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 14 of 14 bench items, lines 99.2%, branches 98.7%, mutants 29 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| ECO size | at most 400 cells added or moved | 322 added and 0 moved by the patch on the R11 base before routing (`7_1_patch`); not yet signed off | ECO sign-off `frozen`, `goals` |
 
 `SBOX_COLUMNS` is 16 rather than 8 because at 8 an isolated sequential miss from a 200 MB/s flash misses the
 14-cycle latency (doc/design_review.rst, case S4). The planned size is corrected in doc/plan.rst.
 
 ## What is closed and what is open
 
-Closed in run R8: function (bench, coverage, mutants), size, layout (placement, macros, grid, routing with no
-violation), DRC with the kit's deck (density not checked), LVS, timing (slack in every mode and corner, clocks,
-corners) and the constraints (sdc, constrained, exceptions), and the outline goals. The checks that read the
-routed netlist (rtl, structure, crossings, equiv, gate-level simulation, power, IR) could not run on R8; all of
-them passed on R5.
+Closed in run R11 for the base revision: every sign-off check (function, logic, timing, layout, DRC with the
+kit's deck, LVS, IR drop and power) and the project's own checks (scan shift through all nine chains, four-state
+reset, nothing on TopMetal2, free slots on the clock leaves of the ECO, clock figures). The ECO reserve, the
+setup slack into the engine's output register, is +0.959 ns against the plan's 0.4 ns.
 
-Open (run records R5 to R8 give the detail), each in signoff/pending:
+Open, or met only in part:
 
-- Netlist reads and parasitics (R8). The planned clock tree named each buffer's net after the buffer, so
-  rtl, structure, crossings, equiv, power, ir and the final gate-level simulation could not read the routed
-  netlist, and 50 clock nets had no parasitics. Fixed in 0be9a99, not yet signed off.
-- Fanout (R8): four capture-tree roots drive 32 leaf buffers against a limit of 8. Fixed in 0be9a99 by
-  splitting them, not yet signed off.
-- Antennas (R8): one channel wire at a buf_4 input, ratio 212 against 200, which antenna repair did not mend.
-  Channel buffers are buf_8 from 0be9a99, not yet signed off.
-- The SRAM clock offset is still the planned 0.5 ns. `make clock-figures` now reports the SRAM read and write
-  slack from sign-off's parasitics and the offset that would balance them.
-- The ECO revision was routed only on the R4 base. There its setup at the slow corner misses by 0.894 ns, and
-  detailed routing of the patch rerouted about 540 unchanged nets. Release 1.0 is not made.
+- The clock skew over the core registers is 0.289 ns at the slow corner, above the 0.2 ns that the plan aims
+  at. It is not a limit of the specification, and sign-off's clock checks pass.
+- The SRAMs are clocked 0.652 ns ahead of the registers. Balanced read and write slack would need 0.112 ns
+  (read +1.447 ns, write +0.367 ns). Both sides pass, and the tree is frozen for the ECO, so it stays.
+- The DRC deck ran without its density rules, so the chip's density check is the first on the block's layers.
+- The one surviving mutant is argued, not proved, to change no port. In a mutant draw with seed 8 the `resets`
+  run fails with no mutant switched on ("PREADY not low right after the APB reset was asserted"). The cause is
+  a race: the bench asserts the APB reset exactly on an APB clock edge, and in the netlist that the mutant
+  harness simulates, PREADY falls in the same time step as the bench's check (doc/test_plan.rst, Known miss).
+  The bench is not changed.
 
-Timing in R8, extracted as sign-off extracts it: setup -0.050 ns on two engine endpoints and hold -0.107 ns on
-14 scan data pins after detailed routing, and +0.154 ns and +0.054 ns after the timing ECO stage, which added 76
-cells. Sign-off's slack check then passed all 42 items. In R5, setup had missed by 0.949 ns on 115 endpoints.
-
-On the R8 layout the project's TopMetal2 and clock-leaf checks pass (nothing on TopMetal2, at most 7 sinks on
-every clock leaf under the ECO's gates, review finding R6), and the scan shift and four-state checks fail
-because Icarus can't compile the netlist with the name clash. All four passed on R5. The one surviving mutant is argued, not proved, to change no port. In a mutant draw with seed 8 the
-`resets` run fails with no mutant switched on ("PREADY not low right after the APB reset was asserted"). The
-cause is a race: the bench asserts the APB reset exactly on an APB clock edge, and in the netlist that the mutant
-harness simulates, PREADY falls in the same time step as the bench's check (doc/test_plan.rst, Known miss). The
-bench is not yet changed. The limits in signoff/ are the specification's, and none is relaxed.
+The limits in signoff/ are the specification's, and none is relaxed.
 
 ## RTL freeze
 
@@ -102,8 +87,8 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (De
 | `make ci` | the test command of every landing: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the ECO revision's `lock,design,bench`, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make bench` | the top-level testbench runs |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make gds` | every flow stage from synthesis to the GDS, into build/yarra_xip/: synthesis, floorplan, placement, scan stitching, clock trees, repair, global and detailed routing, the timing ECO on the routed database, fill (about three hours, most of it detailed routing) |
-| `make signoff` | `make gds`, the whole `signoff run`, the own checks, then the ECO revision and its sign-off |
+| `make gds` | every flow stage from synthesis to the GDS, into build/yarra_xip/: synthesis, floorplan, placement, scan stitching, clock trees, repair, global and detailed routing, the timing ECO on the routed database in functional and then in shift mode, fill (about two and a half hours on an empty build folder, most of it detailed routing) |
+| `make signoff` | `make gds`, the whole `signoff run` and the own checks while the ECO revision is built on four more cores, then the ECO revision's sign-off and its gate-level checks |
 | `make own-checks` | scan shift, four-state reset, TopMetal2, clock leaves and clock figures on the built layout |
 | `make picture` | the layout picture |
 | `make handoff` | the hand-off views of both revisions into build/handoff/, read back once |
