@@ -127,3 +127,16 @@ The closure list from the R4 layout, each with its figure on R11:
 7. ECO reserve. Measured on every layout by the clock figures: +0.959 ns in R11, against the plan's 0.4 ns.
 8. Planned size. Corrected in the plan (R8): 40,669 synthesized logic cells and 51,955 placed, against the
    estimate of about 32,000, with the reason for each unit's difference.
+
+Release run
+-----------
+
+``signoff run signoff/yarra_xip.toml --release`` on the R11 layout, from the repository at commit 1e4aadc
+(R11's commit with its recorded figures), where the locked limits lie beside it. The design and scripts are those
+of 438e509::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS yarra_xip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every recorded figure was within its 2% of runs/signoff.csv, and nothing stood in the pending list.

@@ -14,7 +14,7 @@ tweak encryptor green, AXI read unit orange, cache control purple, APB grey, log
 SRAM macros light grey.
 
 **Status: the base revision is signed off.** Run R11 (`make signoff SIGNOFF_FLAGS=--record` at commit 438e509)
-gave SIGNOFF PASS for `signoff/yarra_xip.toml`, and the project's own checks passed on its layout. The ECO revision is built by the same `make signoff` on the R11 base and was in detailed routing when this README was written, so it is not signed off yet.
+gave SIGNOFF PASS for `signoff/yarra_xip.toml`, and the project's own checks passed on its layout. The ECO revision is built by the same `make signoff` on the R11 base. Its patch placed 322 cells, and its detailed routing still had two violations after 27 of its 30 iterations when this README was written, so it is not signed off.
 
 ## Targets and results
 
@@ -64,6 +64,13 @@ Open, or met only in part:
   The bench is not changed.
 
 The limits in signoff/ are the specification's, and none is relaxed.
+
+## Release
+
+Release 1.0 is not made, because the ECO revision is not signed off. The base revision passed the release bars
+on its own: `signoff run signoff/yarra_xip.toml --release` on the R11 layout at commit 1e4aadc gave SIGNOFF PASS
+with the locked limits compared and every recorded figure within its 2% (runs/r11_signoff_pass.rst). Its
+hand-off views (`make handoff-base`) were written from the R11 layout and read back (READBACK PASS).
 
 ## RTL freeze
 
