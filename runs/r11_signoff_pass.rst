@@ -140,3 +140,22 @@ of 438e509::
     SIGNOFF PASS yarra_xip: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Every recorded figure was within its 2% of runs/signoff.csv, and nothing stood in the pending list.
+
+Hand-off views of the base
+--------------------------
+
+``make handoff-base`` wrote every view from the R11 layout in 10 minutes on 2 threads, one OpenROAD session for
+each timing model, and read each back (READBACK PASS in build/handoff/base/readback.txt):
+
+* OpenROAD linked ``yarra_xip.v`` against the kit's cells and SRAMs (51,965 instances, 316 ports), annotated it
+  with each corner's SPEF (no net with loads left out), and timed it with each mode's SDC. Its slack equals
+  sign-off's: setup +0.109 ns at the slow corner, hold +0.054 ns at the fast one.
+* OpenROAD read the LEF (318 pins, supplies on TopMetal1 only, Metal1 to Metal5 obstructed over the whole
+  outline) and the three Liberty models, whose 316 pins equal the LEF's. A one-instance top timed with the
+  models gives clock-to-output falling from slow to typical to fast.
+* Yosys read ``yarra_xip.pg.v`` with every instance on VDD and VSS, and KLayout read the GDS (outline equal to
+  the LEF's, nothing on TopVia2 or TopMetal2).
+
+Not checked by the read-back: DRC and LVS of the GDS (sign-off ran them on the same layout), the GDS against the
+LEF pin by pin, and the models' arcs against flat timing. The fast models use the SRAMs' -55 C views, because
+the kit has none at -40 C, so their SRAM arcs are estimates.
