@@ -148,8 +148,8 @@ Hand-off views of the base
 each timing model, and read each back (READBACK PASS in build/handoff/base/readback.txt):
 
 * OpenROAD linked ``yarra_xip.v`` against the kit's cells and SRAMs (51,965 instances, 316 ports), annotated it
-  with each corner's SPEF (no net with loads left out), and timed it with each mode's SDC. Its slack equals
-  sign-off's: setup +0.109 ns at the slow corner, hold +0.054 ns at the fast one.
+  with each corner's SPEF (no net with loads left out), and timed it with each mode's SDC. Its slack is within
+  1 ps of sign-off's: setup +0.109 ns at the slow corner, hold +0.054 ns at the fast one.
 * OpenROAD read the LEF (318 pins, supplies on TopMetal1 only, Metal1 to Metal5 obstructed over the whole
   outline) and the three Liberty models, whose 316 pins equal the LEF's. A one-instance top timed with the
   models gives clock-to-output falling from slow to typical to fast.
