@@ -402,4 +402,5 @@ Its seven new flops (PLAIN_BOOT and its read-back flop on ``clk_apb``, the core'
 each of the four fill-buffer entries on ``clk_core``) hang on existing clock leaves and join existing scan
 chains of their own clock. Chain 8 therefore has two flops more than in the base, and the ``clk_core`` chains
 five more between them. The ECO revision has its own sign-off configuration with the same locked limits. Its
-layout on the R11 base was in detailed routing when these notes were written, so it is not signed off yet.
+patch on the R11 base did not finish detailed routing (two violations left), so it is not signed off yet and
+``make handoff-eco`` stops for want of its database.

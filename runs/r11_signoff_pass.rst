@@ -159,3 +159,32 @@ each timing model, and read each back (READBACK PASS in build/handoff/base/readb
 Not checked by the read-back: DRC and LVS of the GDS (sign-off ran them on the same layout), the GDS against the
 LEF pin by pin, and the models' arcs against flat timing. The fast models use the SRAMs' -55 C views, because
 the kit has none at -40 C, so their SRAM arcs are estimates.
+
+ECO revision on the R11 base
+----------------------------
+
+``make signoff`` built the ECO revision on the R11 base while the base was signed off. Its synthesis and patch
+stage ran as designed (7_1_patch, 258 s)::
+
+    Placement: 322 new cells, 37 in the reserve, moved 8.9 um on average and 52.2 um at most by legalization
+    ECO paths, placed              setup slow    hold slow    hold fast
+    rewired registers D                 0.742        0.987        0.377
+    new flops D and SCD                 1.553        0.406        0.101
+    from new flops                      2.615        0.532        0.163
+    whole design                 0.223 (TNS 0.00, 0 ends)        0.249 0.030 (0 ends)
+    Global route: 660 changed nets, 339 of them lost their wires
+    Compared 12176 points and 4757 register clocks: 0 differ
+    ECO CHECK PASS
+
+No cell of the base was moved or resized, so the patch changes 322 cells against the limit of 400. Detailed
+routing of the 660 changed nets did not converge. It came down from 4,860 violations to 52 in four
+iterations and to 2 by the eleventh, and the two were still there after the 26th::
+
+    [INFO DRT-0195] Start 3rd optimization iteration.    [INFO DRT-0199]   Number of violations = 52.
+    [INFO DRT-0195] Start 11th stubborn tiles iteration.  [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0195] Start 26th guides tiles iteration.    [INFO DRT-0199]   Number of violations = 2.
+
+The run was stopped in the 27th iteration, after 2 h 20 min on 4 threads, so the ECO revision has no routed
+database, no GDS and no sign-off from R11. On the R8 base the same patch routed clean in its sixth iteration.
+Had the two stayed to the 30th iteration, the stage would have failed, since route.tcl stops on any violation
+that the router leaves.

@@ -14,7 +14,7 @@ tweak encryptor green, AXI read unit orange, cache control purple, APB grey, log
 SRAM macros light grey.
 
 **Status: the base revision is signed off.** Run R11 (`make signoff SIGNOFF_FLAGS=--record` at commit 438e509)
-gave SIGNOFF PASS for `signoff/yarra_xip.toml`, and the project's own checks passed on its layout. The ECO revision is built by the same `make signoff` on the R11 base. Its patch placed 322 cells, and its detailed routing still had two violations after 27 of its 30 iterations when this README was written, so it is not signed off.
+gave SIGNOFF PASS for `signoff/yarra_xip.toml`, and the project's own checks passed on its layout. The ECO revision is built by the same `make signoff` on the R11 base. Its patch placed 322 cells, but its detailed routing still had two violations after 26 of its 30 iterations and the run was stopped, so the ECO revision has no routed layout on this base and is not signed off (signoff/pending, row `eco-layout`).
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ fill and sign-off again (runs/r11_signoff_pass.rst).
 | Static IR drop, fed at assumed chip straps | 3% per rail | 0.13% (1.6 mV, VSS) at assumed 100 um TopMetal2 straps (doc/integration.rst) | sign-off `ir` |
 | Power at the workload | none | 44.3 mW at 140 MHz, typical corner, of which the clock 9.6 mW | sign-off `power` |
 | Testbench, coverage, mutants | pass, 90% lines and branches | 14 of 14 bench items, lines 99.2%, branches 98.7%, mutants 29 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
-| ECO size | at most 400 cells added or moved | 322 added and 0 moved by the patch on the R11 base before routing (`7_1_patch`); not yet signed off | ECO sign-off `frozen`, `goals` |
+| ECO size | at most 400 cells added or moved | 322 added and 0 moved by the patch on the R11 base (`7_1_patch`); its routing did not converge, so not signed off | own count of the patch stage |
 
 `SBOX_COLUMNS` is 16 rather than 8 because at 8 an isolated sequential miss from a 200 MB/s flash misses the
 14-cycle latency (doc/design_review.rst, case S4). The planned size is corrected in doc/plan.rst.
@@ -52,6 +52,11 @@ setup slack into the engine's output register, is +0.959 ns against the plan's 0
 
 Open, or met only in part:
 
+- The ECO revision is not signed off. Its patch on the R11 base added 322 cells and moved none, within the 400
+  allowed, with +0.742 ns of estimated setup slack on the rewired registers, but detailed routing of its 660
+  changed nets kept two violations from the 11th iteration on and was stopped in the 27th of 30. On the R8
+  base the same patch routed clean. Its sign-off, gate-level checks and hand-off views wait for a routed
+  database.
 - The clock skew over the core registers is 0.289 ns at the slow corner, above the 0.2 ns that the plan aims
   at. It is not a limit of the specification, and sign-off's clock checks pass.
 - The SRAMs are clocked 0.652 ns ahead of the registers. Balanced read and write slack would need 0.112 ns
@@ -67,7 +72,8 @@ The limits in signoff/ are the specification's, and none is relaxed.
 
 ## Release
 
-Release 1.0 is not made, because the ECO revision is not signed off. The base revision passed the release bars
+Release 1.0 is not made, because the ECO revision is not signed off: detailed routing of its patch on the R11
+base left two violations (runs/r11_signoff_pass.rst, ECO revision). The base revision passed the release bars
 on its own: `signoff run signoff/yarra_xip.toml --release` on the R11 layout at commit 1e4aadc gave SIGNOFF PASS
 with the locked limits compared and every recorded figure within its 2% (runs/r11_signoff_pass.rst). Its
 hand-off views (`make handoff-base`) were written from the R11 layout and read back (READBACK PASS).
