@@ -13,8 +13,12 @@ The picture shows the routed base layout of run R11 (commit 438e509): decrypt en
 tweak encryptor green, AXI read unit orange, cache control purple, APB grey, logic shared between units yellow,
 SRAM macros light grey.
 
-**Status: the base revision is signed off.** Run R11 (`make signoff SIGNOFF_FLAGS=--record` at commit 438e509)
-gave SIGNOFF PASS for `signoff/yarra_xip.toml`, and the project's own checks passed on its layout. The ECO revision is built by the same `make signoff` on the R11 base. Its patch placed 322 cells, but its detailed routing still had two violations after 26 of its 30 iterations and the run was stopped, so the ECO revision has no routed layout on this base and is not signed off (signoff/pending, row `eco-layout`).
+**Status: not signed off.** The base revision passed: run R11 (`make signoff SIGNOFF_FLAGS=--record` at
+commit 438e509) gave SIGNOFF PASS for `signoff/yarra_xip.toml`, and the project's own checks passed on its
+layout. The ECO revision, which the same `make signoff` builds on that base, did not. Its patch placed 322
+cells, but its detailed routing still had two violations after 26 of its 30 iterations and the run was
+stopped, so the ECO revision has no routed layout on this base and no sign-off (signoff/pending, row
+`eco-layout`).
 
 ## Targets and results
 
