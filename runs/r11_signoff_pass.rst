@@ -188,3 +188,16 @@ The run was stopped in the 27th iteration, after 2 h 20 min on 4 threads, so the
 database, no GDS and no sign-off from R11. On the R8 base the same patch routed clean in its sixth iteration.
 Had the two stayed to the 30th iteration, the stage would have failed, since route.tcl stops on any violation
 that the router leaves.
+
+To see where the two stand, the same routing was repeated outside the flow on 12 threads with ten iterations
+(deterministic up to there: 4,860, 2,006 and 52 violations as in the run). Its report places the last
+violations at one spot of Metal2, beside the output register's clock tree::
+
+    violation type: Metal Spacing
+        srcs: net:_031944_ net:clknet_0_decrypt_engine.output_gate.cell_tree_3_net
+        bbox = (1254.5800, 833.1350) - (1254.6550, 833.4250) on Layer Metal2
+
+_031944_ is a net of the base that the patch did not change and the router ripped up around the new cells.
+The clock net carries the tree's non-default rule (double spacing), and the router can't fit the signal wire
+beside it within that rule. Routing the signal net again from new global routes, with the clock net kept, is
+the next step for the ECO's routing stage.
