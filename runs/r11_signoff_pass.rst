@@ -198,6 +198,6 @@ violations at one spot of Metal2, beside the output register's clock tree::
         bbox = (1254.5800, 833.1350) - (1254.6550, 833.4250) on Layer Metal2
 
 _031944_ is a net of the base that the patch did not change and the router ripped up around the new cells.
-The clock net carries the tree's non-default rule (double spacing), and the router can't fit the signal wire
-beside it within that rule. Routing the signal net again from new global routes, with the clock net kept, is
+The clock net carries the tree builder's non-default rule (CTS_NDR_56, read from the database), and the router
+did not fit the signal wire beside it within that rule. Routing the signal net again from new global routes, with the clock net kept, is
 the next step for the ECO's routing stage.
