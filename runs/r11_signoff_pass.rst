@@ -197,7 +197,10 @@ violations at one spot of Metal2, beside the output register's clock tree::
         srcs: net:_031944_ net:clknet_0_decrypt_engine.output_gate.cell_tree_3_net
         bbox = (1254.5800, 833.1350) - (1254.6550, 833.4250) on Layer Metal2
 
-_031944_ is a net of the base that the patch did not change and the router ripped up around the new cells.
+_031944_ is a net of the base that the patch did not change and the router ripped up around the new cells
+(it joins four base cells).
 The clock net carries the tree builder's non-default rule (CTS_NDR_56, read from the database), and the router
-did not fit the signal wire beside it within that rule. Routing the signal net again from new global routes, with the clock net kept, is
-the next step for the ECO's routing stage.
+did not fit the signal wire beside it within that rule. Routing that signal net again from new global routes, with the clock net kept, did not help: on the probe's
+database it came back to 3 violations in the same place within seven iterations. The spot lies at the
+output register's clock buffer, which the patch crowds, so the next attempt is at the placement of the new
+cells there rather than at the router.
