@@ -201,6 +201,8 @@ _031944_ is a net of the base that the patch did not change and the router rippe
 (it joins four base cells).
 The clock net carries the tree builder's non-default rule (CTS_NDR_56, read from the database), and the router
 did not fit the signal wire beside it within that rule. Routing that signal net again from new global routes, with the clock net kept, did not help: on the probe's
-database it came back to 3 violations in the same place within seven iterations. The spot lies at the
-output register's clock buffer, which the patch crowds, so the next attempt is at the placement of the new
-cells there rather than at the router.
+database it came back to 3 violations in the same place within seven iterations. No new cell stands within
+15 um of the spot. It lies at the pins of two base cells on _031944_ (_145091_ and _110307_), which the wire
+of the clock net crosses on its way from its buffer, 50 um to the north, to its leaves. So the patch's
+routing disturbed a net it did not need to touch. The open question for the ECO's routing stage is how to
+keep such base nets' wires, or to route the clock net's wire there again as well.
