@@ -93,7 +93,7 @@ eco-bench-%: $(ECO_TB_SIM)
 # sub-make on the ECO's build folder, so that flow_stage keeps their hashes
 # there, and each runs again only when the content of its inputs changes.
 ECO_BASE_DB := build/yarra_xip/6_final.odb
-ECO_THREADS := 4
+ECO_THREADS := 8
 ECO_SCRIPTS := $(FLOW_ROOT)/eco
 ECO_STAGES = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW_BUILD) DESIGN_JSON=$(ECO_DESIGN) FLOW_THREADS=$(ECO_THREADS)
 ECO_ENV = ECO_BASE=$(abspath $(ECO_BASE_DB)) ECO_NETLIST=$(FLOW_OUT)/1_synth.v ECO_SCRIPTS=$(ECO_SCRIPTS) \

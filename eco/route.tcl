@@ -37,28 +37,29 @@ proc drc_violations {report} {
 }
 
 # First pass
-# On the R11 base the router reached two violations in its 11th iteration
-# and kept them to the 27th, so the first pass ends at the 12th.
+# On the R11 base, on 4 threads, the router reached two violations in its
+# 11th iteration and kept them to the 27th, so the first pass ends at the
+# 12th. The stage runs on 8 threads (ECO_THREADS), which takes the first pass
+# to about an hour.
 set route_args [list -output_drc $drc_report -droute_end_iter 12 -or_seed 42 -verbose 1]
 file delete $drc_report
 detailed_route {*}$route_args
 
-# Nets of the violations that stay
+# Violations that stay
 # The router rips up base nets around the changed ones, clock nets among
-# them. On the R11 base its last two violations were Metal2 spacing between a
+# them. On the R11 base its last violations were Metal2 spacing between a
 # base net's pin access and the root net of a clock gate's local tree, which
-# the tree builder gave a non-default rule of double spacing; with the wires
-# of both destroyed and the rule kept, two violations stayed, and with the
-# rule taken off the clock net, the same nets routed clean in four
-# iterations (run record R12). Each net named by a remaining violation loses
-# its non-default rule, and its wires are destroyed and routed again from new
-# global routes, in two rounds at most. Each net whose rule is taken off is
-# listed in the log and in reports/7_2_ndr_removed.txt.
-set ndr_removed {}
-for {set round 0} {$round < 2} {incr round} {
-  set violations [drc_violations $drc_report]
-  if {![llength $violations]} break
-  set file [open $drc_report]
+# the tree builder gave a non-default rule of double spacing. On a probe of
+# that base, with the wires of both destroyed and the rule kept, two
+# violations stayed; with the rule taken off the clock net, the same nets
+# routed clean in four iterations. On 4 threads the same pair of nets stayed
+# with the rule taken off as well (run record R12), so later rounds also
+# clear the neighbourhood: every net on a pin of a cell within 5 um of a
+# violation, then within 15 um, is destroyed and routed again with the nets
+# of the violations. Only nets named by a violation lose their non-default
+# rule; each is listed in the log and in reports/7_2_ndr_removed.txt.
+proc violation_nets {report} {
+  set file [open $report]
   set text [read $file]
   close $file
   set names {}
@@ -67,13 +68,63 @@ for {set round 0} {$round < 2} {incr round} {
       if {[regsub {^net:} $source {} name]} { dict set names $name 1 }
     }
   }
-  puts "Rip-up round $round: [llength $violations] violations on nets [dict keys $names]"
+  return [dict keys $names]
+}
+
+proc violation_boxes {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  return [regexp -all -inline -line {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+}
+
+# Signal nets on the pins of cells within MARGIN um of a violation
+proc nets_near {report margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach {-> x0 y0 x1 y1} [violation_boxes $report] {
+    lappend boxes [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+      [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+  }
+  set names {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area ax0 ay0 ax1 ay1
+      if {[$box xMax] < $ax0 || [$box xMin] > $ax1 || [$box yMax] < $ay0 || [$box yMin] > $ay1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set names [$net getName] 1
+      }
+      break
+    }
+  }
+  return [dict keys $names]
+}
+
+set ndr_removed {}
+set margins {0 5 15}
+for {set round 0} {$round < [llength $margins]} {incr round} {
+  set violations [drc_violations $drc_report]
+  if {![llength $violations]} break
+  set named [violation_nets $drc_report]
+  set margin [lindex $margins $round]
+  set names $named
+  if {$margin > 0} {
+    foreach name [nets_near $drc_report $margin] {
+      if {$name ni $names} { lappend names $name }
+    }
+  }
+  puts "Rip-up round $round: [llength $violations] violations on nets $named; [llength $names] nets destroyed\
+    (cells within $margin um)"
   global_route -start_incremental
-  foreach name [dict keys $names] {
+  foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "route: net $name of a violation is not in the database" }
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
+    if {$rule ne "NULL" && $name in $named} {
       puts "Rip-up round $round: $name loses non-default rule [$rule getName]"
       lappend ndr_removed "$name [$rule getName]"
       $net setNonDefaultRule NULL
@@ -83,7 +134,7 @@ for {set round 0} {$round < 2} {incr round} {
   }
   global_route -end_incremental
   file delete $drc_report
-  detailed_route {*}[lreplace $route_args 3 3 20]
+  detailed_route {*}[lreplace $route_args 3 3 10]
 }
 set file [open $reports/7_2_ndr_removed.txt w]
 puts $file "net rule"

@@ -105,7 +105,7 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (De
 | `make bench` | the top-level testbench runs |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make gds` | every flow stage from synthesis to the GDS, into build/yarra_xip/: synthesis, floorplan, placement, scan stitching, clock trees, repair, global and detailed routing, the timing ECO on the routed database in functional and then in shift mode, fill (about two and a half hours on an empty build folder, most of it detailed routing) |
-| `make signoff` | `make gds`, the whole `signoff run` and the own checks while the ECO revision is built on four more cores, then the ECO revision's sign-off and its gate-level checks |
+| `make signoff` | `make gds`, the whole `signoff run` and the own checks while the ECO revision is built on eight more cores, then the ECO revision's sign-off and its gate-level checks |
 | `make own-checks` | scan shift, four-state reset, TopMetal2, clock leaves and clock figures on the built layout |
 | `make picture` | the layout picture |
 | `make handoff` | the hand-off views of both revisions into build/handoff/, read back once |
