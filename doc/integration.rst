@@ -7,8 +7,9 @@ or west edge, the supplies are TopMetal1 stripes, and everything on TopMetal2 be
 ports and registers do is specified in the interface document. Measured figures below name the run that
 measured them, and the record of that run has the detail.
 
-The base revision passed sign-off in run R11, and its views come from that layout. The ECO revision is built
-on the same base by the same run and is not signed off yet (see ECO revision below).
+The base revision passed sign-off in run R11, and its views come from that layout. Run R12 built the base again
+from a fresh clone with an empty build folder and passed sign-off with the same figures. The ECO revision is
+built on that base by the same flow and is not signed off yet (see ECO revision below).
 
 Outline and pins
 ----------------
@@ -402,5 +403,5 @@ Its seven new flops (PLAIN_BOOT and its read-back flop on ``clk_apb``, the core'
 each of the four fill-buffer entries on ``clk_core``) hang on existing clock leaves and join existing scan
 chains of their own clock. Chain 8 therefore has two flops more than in the base, and the ``clk_core`` chains
 five more between them. The ECO revision has its own sign-off configuration with the same locked limits. Its
-patch on the R11 base did not finish detailed routing (two violations left), so it is not signed off yet and
-``make handoff-eco`` stops for want of its database.
+patch on the R11 and R12 bases did not finish detailed routing (two to four violations left at one spot), so
+it is not signed off yet and ``make handoff-eco`` stops for want of its database.

@@ -118,3 +118,13 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - 0
      - 51,955
      - 59.5% (cells 789,438 um2, macros 801,698 um2)
+   * - R12 base from a fresh clone, ECO routing (r12_clean_clone_eco_route.rst)
+     - 2d51182 (base), 1477792 (ECO)
+     - base: GDS and whole sign-off run (SIGNOFF PASS); ECO: detailed routing left violations
+     - +0.109 (sign-off, extracted)
+     - 0
+     - +0.053
+     - 0
+     - base 0; ECO not clean
+     - 51,955
+     - 59.5% (cells 789,438 um2, macros 801,698 um2)

@@ -9,23 +9,23 @@ on IHP SG13G2 at 140 MHz.
 
 ![Placed layout, cells coloured by unit](doc/layout.png)
 
-The picture shows the routed base layout of run R11 (commit 438e509): decrypt engine red, fill buffers blue,
-tweak encryptor green, AXI read unit orange, cache control purple, APB grey, logic shared between units yellow,
-SRAM macros light grey.
+The picture shows the routed base layout of run R12 (a fresh clone of commit 2d51182, built from an empty build
+folder): decrypt engine red, fill buffers blue, tweak encryptor green, AXI read unit orange, cache control
+purple, APB grey, logic shared between units yellow, SRAM macros light grey.
 
-**Status: not signed off.** The base revision passed: run R11 (`make signoff SIGNOFF_FLAGS=--record` at
-commit 438e509) gave SIGNOFF PASS for `signoff/yarra_xip.toml`, and the project's own checks passed on its
-layout. The ECO revision, which the same `make signoff` builds on that base, did not. Its patch placed 322
-cells, but its detailed routing still had two violations after 26 of its 30 iterations and the run was
-stopped, so the ECO revision has no routed layout on this base and no sign-off (signoff/pending, row
-`eco-layout`).
+**Status: not signed off.** The base revision is signed off from a clean checkout: run R12 built it from a fresh
+clone of commit 2d51182 with an empty build folder (`make gds`), and `signoff run signoff/yarra_xip.toml
+--record` gave SIGNOFF PASS, with the project's own checks passing on its layout. The ECO revision is not: its
+patch places 322 cells, but detailed routing keeps a few violations at one spot beside the output register's
+clock tree, in every way of routing it tried so far (runs/r12_clean_clone_eco_route.rst), so the ECO revision
+has no routed layout and no sign-off (signoff/pending, row `eco-layout`).
 
 ## Targets and results
 
-Figures come from run R11 (commit 438e509), unless the source column says otherwise. Timing is sign-off's:
-extracted parasitics, 5% OCV, slow, typical and fast corners, each mode alone. R11 reused the build folder of
-run R10, a build of the same design from a fresh clone with an empty folder, and ran the timing ECO stages,
-fill and sign-off again (runs/r11_signoff_pass.rst).
+Figures come from run R12 (commit 2d51182, a fresh clone with an empty build folder), unless the source column
+says otherwise. Timing is sign-off's: extracted parasitics, 5% OCV, slow, typical and fast corners, each mode
+alone. Every figure that sign-off records equals that of run R11 (commit 438e509, the same design and flow),
+so runs/signoff.csv did not change (runs/r12_clean_clone_eco_route.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -42,25 +42,27 @@ fill and sign-off again (runs/r11_signoff_pass.rst).
 | Static IR drop, fed at assumed chip straps | 3% per rail | 0.13% (1.6 mV, VSS) at assumed 100 um TopMetal2 straps (doc/integration.rst) | sign-off `ir` |
 | Power at the workload | none | 44.3 mW at 140 MHz, typical corner, of which the clock 9.6 mW | sign-off `power` |
 | Testbench, coverage, mutants | pass, 90% lines and branches | 14 of 14 bench items, lines 99.2%, branches 98.7%, mutants 29 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
-| ECO size | at most 400 cells added or moved | 322 added and 0 moved by the patch on the R11 base (`7_1_patch`); its routing did not converge, so not signed off | own count of the patch stage |
+| ECO size | at most 400 cells added or moved | 322 added and 0 moved by the patch on the R12 base (`7_1_patch`); its routing did not converge, so not signed off | own count of the patch stage |
 
 `SBOX_COLUMNS` is 16 rather than 8 because at 8 an isolated sequential miss from a 200 MB/s flash misses the
 14-cycle latency (doc/design_review.rst, case S4). The planned size is corrected in doc/plan.rst.
 
 ## What is closed and what is open
 
-Closed in run R11 for the base revision: every sign-off check (function, logic, timing, layout, DRC with the
-kit's deck, LVS, IR drop and power) and the project's own checks (scan shift through all nine chains, four-state
-reset, nothing on TopMetal2, free slots on the clock leaves of the ECO, clock figures). The ECO reserve, the
+Closed in run R12 for the base revision, from a clean checkout: every sign-off check (function, logic, timing,
+layout, DRC with the kit's deck, LVS, IR drop and power) and the project's own checks (scan shift through all
+nine chains, four-state reset, nothing on TopMetal2, free slots on the clock leaves of the ECO, clock figures). The ECO reserve, the
 setup slack into the engine's output register, is +0.959 ns against the plan's 0.4 ns.
 
 Open, or met only in part:
 
-- The ECO revision is not signed off. Its patch on the R11 base added 322 cells and moved none, within the 400
-  allowed, with +0.742 ns of estimated setup slack on the rewired registers, but detailed routing of its 660
-  changed nets kept two violations from the 11th iteration on and was stopped in the 27th of 30. On the R8
-  base the same patch routed clean. Its sign-off, gate-level checks and hand-off views wait for a routed
-  database.
+- The ECO revision is not signed off. Its patch on the R12 base (as on R11) adds 322 cells and moves none,
+  within the 400 allowed, with +0.742 ns of estimated setup slack on the rewired registers, but detailed
+  routing of its 660 changed nets keeps two to four violations at one spot of Metal2, where the root net of the
+  output register's local clock tree passes a base cell's pin. Taking the clock net's double-spacing rule off
+  and destroying and rerouting the nets of the violations, then every net within 5 um and 15 um, did not clear
+  it (runs/r12_clean_clone_eco_route.rst). On the R8 base the same patch routed clean. Its sign-off,
+  gate-level checks and hand-off views wait for a routed database.
 - The clock skew over the core registers is 0.289 ns at the slow corner, above the 0.2 ns that the plan aims
   at. It is not a limit of the specification, and sign-off's clock checks pass.
 - The SRAMs are clocked 0.652 ns ahead of the registers. Balanced read and write slack would need 0.112 ns
@@ -76,11 +78,13 @@ The limits in signoff/ are the specification's, and none is relaxed.
 
 ## Release
 
-Release 1.0 is not made, because the ECO revision is not signed off: detailed routing of its patch on the R11
-base left two violations (runs/r11_signoff_pass.rst, ECO revision). The base revision passed the release bars
+Release 1.0 is not made, because the ECO revision is not signed off: detailed routing of its patch on the
+R11 and R12 bases left violations at one spot (runs/r12_clean_clone_eco_route.rst). The base revision passed the release bars
 on its own: `signoff run signoff/yarra_xip.toml --release` on the R11 layout at commit 1e4aadc gave SIGNOFF PASS
 with the locked limits compared and every recorded figure within its 2% (runs/r11_signoff_pass.rst). Its
-hand-off views (`make handoff-base`) were written from the R11 layout and read back (READBACK PASS).
+hand-off views (`make handoff-base`) were written from the R11 layout and read back (READBACK PASS). Run R12
+then built the base again from a fresh clone with an empty build folder and passed sign-off with the same
+figures; its layout picture is byte-equal to R11's.
 
 ## RTL freeze
 
