@@ -89,14 +89,24 @@ Detailed routing on 8 threads followed the same course as on 4 threads in R11 to
     Rip-up round 2: 4 violations on nets clknet_0_decrypt_engine.output_gate.cell_tree_3_net net23110 _031944_; 134 nets destroyed (cells within 15 um)
         708, 220, 179, 60, 22, 21, 21, 5, 4, 4, 4 violations
     Antenna round 0: 3 violating nets
+    Antenna round 1: 0 violating nets
+    Route: 1510 nets rerouted, 4 router violations, 0 antenna violations, 3 diodes added, 1 non-default rules taken off
+    Error: route.tcl, 170 route: 4 router violations and 0 antenna violations remain
 
-The stage goes on with antenna repair and then stops on the violations that remain, so the ECO revision has no
+The stage took 2 h 13 min, wrote its database with the violations for study and stopped on them, so the ECO revision has no
 routed database from R12 either, and its sign-off, gate-level checks, hand-off views and release run were not
 run. The same three nets are named every time: the clock net, whose wire keeps crossing the spot, and the two
 signal nets on the pins of _145091_ and _110307_ beside it.
 
+A fourth probe, outside the flow on R11's probe database and 6 threads, kept the clock net's rule and gave the
+rerouted clock net guides on Metal3 to Metal5 only (set_routing_layers -clock Metal3-Metal5 before the
+incremental global route). It took the same course as the first probe (1,153 and 1,082 violations in its
+first two iterations, 2 from the 6th) and still had 2 at its 8th, so the layer setting did not change the
+clock net's routing there. It was left to end outside this record.
+
 What is left to try, at the cause: the pin of _145091_ (B, 0.29 x 0.43 um of Metal1) lies between two Metal2
-tracks, and its access via blocks both of them locally, so the clock net must leave Metal2 there. Its guides
-can be kept to Metal3 and up for the nets named by a violation (set_routing_layers -clock for the rip-up's
-global route), or the base nets can be held as fixed wiring while only the changed nets are routed, as the
-closing notes of the sign-off tool describe for metal-only ECOs.
+tracks, and its access via blocks both of them locally, so the clock net must leave Metal2 there. The fourth
+probe shows that the global router's clock layer setting does not move it. The ways left are to hold the base
+nets as fixed wiring while only the changed nets are routed, as the closing notes of the sign-off tool describe
+for metal-only ECOs, or to give the clock net's wire at the spot a routing blockage on Metal2 before its
+reroute.
