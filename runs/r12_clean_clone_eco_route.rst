@@ -93,7 +93,7 @@ Detailed routing on 8 threads followed the same course as on 4 threads in R11 to
     Route: 1510 nets rerouted, 4 router violations, 0 antenna violations, 3 diodes added, 1 non-default rules taken off
     Error: route.tcl, 170 route: 4 router violations and 0 antenna violations remain
 
-The stage took 2 h 13 min, wrote its database with the violations for study and stopped on them, so the ECO revision has no
+The stage took 1 h 57 min (07:37 to 09:34 UTC), wrote its database with the violations for study and stopped on them, so the ECO revision has no
 routed database from R12 either, and its sign-off, gate-level checks, hand-off views and release run were not
 run. The same three nets are named every time: the clock net, whose wire keeps crossing the spot, and the two
 signal nets on the pins of _145091_ and _110307_ beside it.
@@ -102,7 +102,7 @@ A fourth probe, outside the flow on R11's probe database and 6 threads, kept the
 rerouted clock net guides on Metal3 to Metal5 only (set_routing_layers -clock Metal3-Metal5 before the
 incremental global route). It took the same course as the first probe (1,153 and 1,082 violations in its
 first two iterations, 2 from the 6th) and still had 2 at its 8th, so the layer setting did not change the
-clock net's routing there. It was left to end outside this record.
+clock net's routing there. It was still running when this record was written.
 
 What is left to try, at the cause: the pin of _145091_ (B, 0.29 x 0.43 um of Metal1) lies between two Metal2
 tracks, and its access via blocks both of them locally, so the clock net must leave Metal2 there. The fourth
