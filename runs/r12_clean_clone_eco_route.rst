@@ -93,9 +93,9 @@ Detailed routing on 8 threads followed the same course as on 4 threads in R11 to
     Route: 1510 nets rerouted, 4 router violations, 0 antenna violations, 3 diodes added, 1 non-default rules taken off
     Error: route.tcl, 170 route: 4 router violations and 0 antenna violations remain
 
-The stage took 1 h 57 min (07:37 to 09:34 UTC), wrote its database with the violations for study and stopped on them, so the ECO revision has no
-routed database from R12 either, and its sign-off, gate-level checks, hand-off views and release run were not
-run. The same three nets are named every time: the clock net, whose wire keeps crossing the spot, and the two
+The stage took 1 h 57 min (07:37 to 09:34 UTC), wrote its database with the violations for study and stopped
+on them, so the ECO revision has no routed database from R12 either, and its sign-off, gate-level checks,
+hand-off views and release run were not run. The same three nets are named every time: the clock net, whose wire keeps crossing the spot, and the two
 signal nets on the pins of _145091_ and _110307_ beside it.
 
 A fourth probe, outside the flow on R11's probe database and 6 threads, kept the clock net's rule and gave the
