@@ -104,9 +104,18 @@ incremental global route). It took the same course as the first probe (1,153 and
 first two iterations, 2 from the 6th) and still had 2 at its 8th, so the layer setting did not change the
 clock net's routing there. It was still running when this record was written.
 
+A fifth probe, outside the flow on 8 threads, started from the stage's own saved database (7_2_route.odb of
+R12, the clock net already without its rule) and destroyed only the clock net's wire, keeping the wires of the
+signal nets and their access vias in place. The router counted 1,101, 1,069 and 2 violations in its first
+iterations and 0 in its 4th. So the spot clears when the clock net is routed around the signal nets' fixed
+access, rather than both at once. Its antennas and timing were not checked, and the stage does not yet do
+this.
+
 What is left to try, at the cause: the pin of _145091_ (B, 0.29 x 0.43 um of Metal1) lies between two Metal2
 tracks, and its access via blocks both of them locally, so the clock net must leave Metal2 there. The fourth
-probe shows that the global router's clock layer setting does not move it. The ways left are to hold the base
+probe shows that the global router's clock layer setting does not move it, and the fifth that rerouting the
+clock net alone, with the signal nets held, clears it. That is the next change to the stage: in its rip-up
+round, destroy only the clock nets named by a violation. Other ways are to hold the base
 nets as fixed wiring while only the changed nets are routed, as the closing notes of the sign-off tool describe
 for metal-only ECOs, or to give the clock net's wire at the spot a routing blockage on Metal2 before its
 reroute.
