@@ -61,7 +61,9 @@ Open, or met only in part:
   routing of its 660 changed nets keeps two to four violations at one spot of Metal2, where the root net of the
   output register's local clock tree passes a base cell's pin. Taking the clock net's double-spacing rule off
   and destroying and rerouting the nets of the violations, then every net within 5 um and 15 um, did not clear
-  it (runs/r12_clean_clone_eco_route.rst). On the R8 base the same patch routed clean. Its sign-off,
+  it (runs/r12_clean_clone_eco_route.rst). Outside the flow, rerouting the clock net alone from the stage's
+  saved database, with the signal nets held, cleared it; the stage does not do that yet. On the R8 base the
+  same patch routed clean. Its sign-off,
   gate-level checks and hand-off views wait for a routed database.
 - The clock skew over the core registers is 0.289 ns at the slow corner, above the 0.2 ns that the plan aims
   at. It is not a limit of the specification, and sign-off's clock checks pass.
