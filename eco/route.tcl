@@ -45,19 +45,33 @@ set route_args [list -output_drc $drc_report -droute_end_iter 12 -or_seed 42 -ve
 file delete $drc_report
 detailed_route {*}$route_args
 
+# Antennas
+# Each round of repair reroutes the nets it touched, so it stops after
+# three rounds or when check_antennas is clean. The repair comes ahead of the
+# rip-up rounds below, because its own routing can leave violations of its own.
+set diodes_before [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
+for {set round 0} {$round < 3} {incr round} {
+  set violations [check_antennas -report_file $reports/7_2_antennas_$round.txt]
+  puts "Antenna round $round: $violations violating nets"
+  if {!$violations} break
+  repair_antennas -ratio_margin 10
+  file delete $drc_report
+  detailed_route {*}$route_args
+}
+
 # Violations that stay
 # The router rips up base nets around the changed ones, clock nets among
-# them. On the R11 base its last violations were Metal2 spacing between a
-# base net's pin access and the root net of a clock gate's local tree, which
-# the tree builder gave a non-default rule of double spacing. On a probe of
-# that base, with the wires of both destroyed and the rule kept, two
-# violations stayed; with the rule taken off the clock net, the same nets
-# routed clean in four iterations. On 4 threads the same pair of nets stayed
-# with the rule taken off as well (run record R12), so later rounds also
-# clear the neighbourhood: every net on a pin of a cell within 5 um of a
-# violation, then within 15 um, is destroyed and routed again with the nets
-# of the violations. Only nets named by a violation lose their non-default
-# rule; each is listed in the log and in reports/7_2_ndr_removed.txt.
+# them. Its last violations on the R11 and R12 bases were Metal2 spacing
+# between a base net's pin access and the root net of a clock gate's local
+# tree, which the tree builder gave a non-default rule of double spacing.
+# Destroying both nets, or every net on the cells nearby, and routing them
+# again left two to four violations on the same spot (run record R12). With
+# only the clock net destroyed and its rule taken off, and the signal wires
+# held, the spot routed clean in four iterations, so that is the first round.
+# The second clears the neighbourhood (every net on a pin of a cell within
+# 5 um of a violation) and the third takes the clock nets again. A net named
+# by a violation loses its non-default rule, and each such net is listed in
+# the log and in reports/7_2_ndr_removed.txt.
 proc violation_nets {report} {
   set file [open $report]
   set text [read $file]
@@ -105,24 +119,34 @@ proc nets_near {report margin} {
 }
 
 set ndr_removed {}
-set margins {0 5 15}
-for {set round 0} {$round < [llength $margins]} {incr round} {
+set rounds {clock 5 clock}
+for {set round 0} {$round < [llength $rounds]} {incr round} {
   set violations [drc_violations $drc_report]
   if {![llength $violations]} break
   set named [violation_nets $drc_report]
-  set margin [lindex $margins $round]
-  set names $named
-  if {$margin > 0} {
-    foreach name [nets_near $drc_report $margin] {
+  set kind [lindex $rounds $round]
+  foreach name $named {
+    if {[$block findNet $name] eq "NULL"} { error "route: net $name of a violation is not in the database" }
+  }
+  if {$kind eq "clock"} {
+    set names {}
+    foreach name $named {
+      if {[[$block findNet $name] getSigType] eq "CLOCK"} { lappend names $name }
+    }
+    # A spot without a clock net takes all its nets
+    if {![llength $names]} { set names $named }
+    set scope "clock nets of the violations"
+  } else {
+    set names $named
+    foreach name [nets_near $drc_report $kind] {
       if {$name ni $names} { lappend names $name }
     }
+    set scope "cells within $kind um"
   }
-  puts "Rip-up round $round: [llength $violations] violations on nets $named; [llength $names] nets destroyed\
-    (cells within $margin um)"
+  puts "Rip-up round $round: [llength $violations] violations on nets $named; [llength $names] nets destroyed ($scope)"
   global_route -start_incremental
   foreach name $names {
     set net [$block findNet $name]
-    if {$net eq "NULL"} { error "route: net $name of a violation is not in the database" }
     set rule [$net getNonDefaultRule]
     if {$rule ne "NULL" && $name in $named} {
       puts "Rip-up round $round: $name loses non-default rule [$rule getName]"
@@ -141,18 +165,6 @@ puts $file "net rule"
 foreach line $ndr_removed { puts $file $line }
 close $file
 
-# Antennas
-# Each round of repair reroutes the nets it touched, so it stops after
-# three rounds or when check_antennas is clean.
-set diodes_before [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
-for {set round 0} {$round < 3} {incr round} {
-  set violations [check_antennas -report_file $reports/7_2_antennas_$round.txt]
-  puts "Antenna round $round: $violations violating nets"
-  if {!$violations} break
-  repair_antennas -ratio_margin 10
-  file delete $drc_report
-  detailed_route {*}$route_args
-}
 set antennas [check_antennas -report_file $reports/7_2_antennas.txt]
 set diodes [expr {[llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]] - $diodes_before}]
 
