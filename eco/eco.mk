@@ -100,7 +100,7 @@ ECO_ENV = ECO_BASE=$(abspath $(ECO_BASE_DB)) ECO_NETLIST=$(FLOW_OUT)/1_synth.v E
   FLOW_SCRIPTS=$(FLOW_SCRIPTS) ROUTE_THREADS=$(ECO_THREADS)
 ECO_PLANNER := $(ECO_SCRIPTS)/patch_plan.py $(ECO_SCRIPTS)/netlists.py $(ECO_SCRIPTS)/dump.tcl
 
-.PHONY: eco-layout eco-gds eco-patch-stage eco-route-stage eco-final-stage eco-gds-stage
+.PHONY: eco-layout eco-gds eco-patch-stage eco-route-stage eco-reroute-stage eco-final-stage eco-gds-stage
 
 eco-layout: eco-synth $(ECO_BASE_DB)
 	$(ECO_STAGES) eco-final-stage
@@ -122,8 +122,13 @@ eco-route-stage: eco-patch-stage
 	$(call flow_stage,7_2_route,$(FLOW_OUT)/7_1_patch.odb $(ECO_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/7_2_route.odb,\
 	  $(call flow_tcl,7_2_route,$(ECO_SCRIPTS)/route.tcl,$(ECO_ENV)),$(ECO_ENV))
 
-eco-final-stage: eco-route-stage
-	$(call flow_stage,6_eco,$(FLOW_OUT)/7_2_route.odb $(FLOW_OUT)/1_synth.v $(ECO_SCRIPTS)/final.tcl $(ECO_PLANNER) \
+eco-reroute-stage: eco-route-stage
+	$(call flow_stage,7_3_reroute,$(FLOW_OUT)/7_2_route.odb $(FLOW_OUT)/7_1_patch.odb $(ECO_SCRIPTS)/reroute.tcl \
+	  $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/7_3_reroute.odb,\
+	  $(call flow_tcl,7_3_reroute,$(ECO_SCRIPTS)/reroute.tcl,$(ECO_ENV)),$(ECO_ENV))
+
+eco-final-stage: eco-reroute-stage
+	$(call flow_stage,6_eco,$(FLOW_OUT)/7_3_reroute.odb $(FLOW_OUT)/1_synth.v $(ECO_SCRIPTS)/final.tcl $(ECO_PLANNER) \
 	  $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/6_eco.odb,\
 	  $(call flow_tcl,6_eco,$(ECO_SCRIPTS)/final.tcl,$(ECO_ENV)),$(ECO_ENV))
 
