@@ -141,6 +141,7 @@ for {set round 0} {$round < [llength $rounds]} {incr round} {
   }
   file delete $drc_report
   detailed_route {*}$route_args
+  file copy -force $drc_report $reports/7_3_reroute_drc_$round.rpt
 }
 set file [open $reports/7_3_guides_lifted.txt w]
 puts $file "net layer new_layer x0 y0 x1 y1"
@@ -191,4 +192,9 @@ puts "Route: $rerouted nets rerouted, $drc router violations, $antennas antenna 
   [llength $lifted] clock guides moved up"
 global_connect
 flow_write 7_3_reroute.odb
-if {$drc || $antennas} { error "reroute: $drc router violations and $antennas antenna violations remain" }
+
+# Router violations that stay are left to sign-off's routing and DRC checks,
+# which fail on them, so that the ECO's other checks and views go on from the
+# best routed database. An antenna violation stops the ECO here.
+if {$drc} { puts "reroute: $drc router violations remain in 7_3_reroute.odb (reports/7_3_reroute_drc.rpt)" }
+if {$antennas} { error "reroute: $antennas antenna violations remain" }
