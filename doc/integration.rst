@@ -7,9 +7,10 @@ or west edge, the supplies are TopMetal1 stripes, and everything on TopMetal2 be
 ports and registers do is specified in the interface document. Measured figures below name the run that
 measured them, and the record of that run has the detail.
 
-The base revision passed sign-off in run R11, and its views come from that layout. Run R12 built the base again
-from a fresh clone with an empty build folder and passed sign-off with the same figures. The ECO revision is
-built on that base by the same flow and is not signed off yet (see ECO revision below).
+The base revision passed sign-off in run R11. Run R12 built it again from a fresh clone with an empty build
+folder and passed sign-off with the same figures, run R13 passed the release bars on that layout, and the base
+views come from it. The ECO revision is built on that base by the same flow and is not signed off yet (see ECO
+revision below).
 
 Outline and pins
 ----------------
@@ -359,7 +360,7 @@ folder.
      - constraints of each mode, written out with the clock tree built
 
 The base revision's views are written from ``build/yarra_xip/6_final.odb`` and its GDS, which hold the layout of
-run R11. The ECO revision's views come from ``build/eco/yarra_xip/6_eco.odb``,
+run R12. The ECO revision's views come from ``build/eco/yarra_xip/6_eco.odb``,
 which ``make eco-gds`` builds on the base's routed database. Where that database is missing, ``make handoff``
 stops at the revision with a message naming the file.
 
@@ -403,5 +404,6 @@ Its seven new flops (PLAIN_BOOT and its read-back flop on ``clk_apb``, the core'
 each of the four fill-buffer entries on ``clk_core``) hang on existing clock leaves and join existing scan
 chains of their own clock. Chain 8 therefore has two flops more than in the base, and the ``clk_core`` chains
 five more between them. The ECO revision has its own sign-off configuration with the same locked limits. Its
-patch on the R11 and R12 bases did not finish detailed routing (two to four violations left at one spot), so
-it is not signed off yet and ``make handoff-eco`` stops for want of its database.
+patch's detailed routing leaves two Metal2 violations at one spot beside the output register's clock tree (run
+R13), so it is not signed off yet. Its views can be written from that routed database once ``make eco-gds`` has
+finished, but they have not been made or read back, and they are not for tape-out.

@@ -128,3 +128,13 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - base 0; ECO not clean
      - 51,955
      - 59.5% (cells 789,438 um2, macros 801,698 um2)
+   * - R13 base release bars, ECO reroute stage (r13_release_eco_route.rst)
+     - 2d51182 (base), ad86473 and 260446a (ECO)
+     - base: release run (SIGNOFF PASS) and views; ECO: detailed routing left 2 violations
+     - +0.109 (sign-off, extracted)
+     - 0
+     - +0.053
+     - 0
+     - base 0; ECO 2
+     - 51,955
+     - 59.5% (cells 789,438 um2, macros 801,698 um2)

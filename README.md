@@ -15,10 +15,11 @@ purple, APB grey, logic shared between units yellow, SRAM macros light grey.
 
 **Status: not signed off.** The base revision is signed off from a clean checkout: run R12 built it from a fresh
 clone of commit 2d51182 with an empty build folder (`make gds`), and `signoff run signoff/yarra_xip.toml
---record` gave SIGNOFF PASS, with the project's own checks passing on its layout. The ECO revision is not: its
-patch places 322 cells, but detailed routing keeps a few violations at one spot beside the output register's
-clock tree, in every way of routing it tried so far (runs/r12_clean_clone_eco_route.rst), so the ECO revision
-has no routed layout and no sign-off (signoff/pending, row `eco-layout`).
+--record` gave SIGNOFF PASS, with the project's own checks passing on its layout. Run R13 passed the release bars
+on the same layout. The ECO revision is not: its patch places 322 cells, but detailed routing leaves two Metal2
+violations at one spot beside the output register's clock tree, and three different ways of rerouting it have
+missed that spot (runs/r13_release_eco_route.rst). The ECO revision has no sign-off yet (signoff/pending, row
+`eco-layout`).
 
 ## Targets and results
 
@@ -42,7 +43,7 @@ so runs/signoff.csv did not change (runs/r12_clean_clone_eco_route.rst).
 | Static IR drop, fed at assumed chip straps | 3% per rail | 0.13% (1.6 mV, VSS) at assumed 100 um TopMetal2 straps (doc/integration.rst) | sign-off `ir` |
 | Power at the workload | none | 44.3 mW at 140 MHz, typical corner, of which the clock 9.6 mW | sign-off `power` |
 | Testbench, coverage, mutants | pass, 90% lines and branches | 14 of 14 bench items, lines 99.2%, branches 98.7%, mutants 29 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
-| ECO size | at most 400 cells added or moved | 322 added and 0 moved by the patch on the R12 base (`7_1_patch`); its routing did not converge, so not signed off | own count of the patch stage |
+| ECO size | at most 400 cells added or moved | 322 added and 0 moved by the patch on the R12 base (`7_1_patch`); its routing leaves 2 violations (R13), so not signed off | own count of the patch stage |
 
 `SBOX_COLUMNS` is 16 rather than 8 because at 8 an isolated sequential miss from a 200 MB/s flash misses the
 14-cycle latency (doc/design_review.rst, case S4). The planned size is corrected in doc/plan.rst.
@@ -58,13 +59,16 @@ Open, or met only in part:
 
 - The ECO revision is not signed off. Its patch on the R12 base (as on R11) adds 322 cells and moves none,
   within the 400 allowed, with +0.742 ns of estimated setup slack on the rewired registers, but detailed
-  routing of its 660 changed nets keeps two to four violations at one spot of Metal2, where the root net of the
-  output register's local clock tree passes a base cell's pin. Taking the clock net's double-spacing rule off
-  and destroying and rerouting the nets of the violations, then every net within 5 um and 15 um, did not clear
-  it (runs/r12_clean_clone_eco_route.rst). Outside the flow, rerouting the clock net alone from the stage's
-  saved database, with the signal nets held, cleared it; the stage does not do that yet. On the R8 base the
-  same patch routed clean. Its sign-off,
-  gate-level checks and hand-off views wait for a routed database.
+  routing of its 660 changed nets leaves two violations at one spot of Metal2, where the root net of the
+  output register's local clock tree passes the pin access of two base cells. Three attempts missed it:
+  rerouting the nets of the violations and their neighbourhood with the clock net's double-spacing rule off
+  (R11, R12), rerouting the clock net alone (R13) and moving the clock net's Metal2 guide to Metal4 (R13).
+  Probes outside the flow cleared the spot, but each from a state that the flow does not reach, and the
+  detailed router does not hold a net to its guides. What limits it is that the ECO's routing rips up the base's clock
+  wiring there. The next attempt holds the frozen clock nets' wiring while the changed nets are routed. The
+  reroute stage now goes on from its database with the violations, so that the ECO's sign-off, gate-level
+  checks and views can run on the best routed database; none of them has run yet. On the R8 base the same
+  patch routed clean.
 - The clock skew over the core registers is 0.289 ns at the slow corner, above the 0.2 ns that the plan aims
   at. It is not a limit of the specification, and sign-off's clock checks pass.
 - The SRAMs are clocked 0.652 ns ahead of the registers. Balanced read and write slack would need 0.112 ns
@@ -80,13 +84,12 @@ The limits in signoff/ are the specification's, and none is relaxed.
 
 ## Release
 
-Release 1.0 is not made, because the ECO revision is not signed off: detailed routing of its patch on the
-R11 and R12 bases left violations at one spot (runs/r12_clean_clone_eco_route.rst). The base revision passed the release bars
-on its own: `signoff run signoff/yarra_xip.toml --release` on the R11 layout at commit 1e4aadc gave SIGNOFF PASS
-with the locked limits compared and every recorded figure within its 2% (runs/r11_signoff_pass.rst). Its
-hand-off views (`make handoff-base`) were written from the R11 layout and read back (READBACK PASS). Run R12
-then built the base again from a fresh clone with an empty build folder and passed sign-off with the same
-figures; its layout picture is byte-equal to R11's.
+Release 1.0 is not made, because the ECO revision is not signed off: detailed routing of its patch leaves two
+violations at one spot (runs/r13_release_eco_route.rst). The base revision passes the release bars on its own.
+Run R13 ran `signoff run signoff/yarra_xip.toml --release` on the layout of run R12 (a fresh clone of commit
+2d51182 with an empty build folder), with the locked limits compared and every recorded figure equal to
+runs/signoff.csv, and it gave SIGNOFF PASS. The base's hand-off views (`make handoff-base`) were written from
+that layout and read back (READBACK PASS). The ECO revision's views and its release run have not been made.
 
 ## RTL freeze
 
