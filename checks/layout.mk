@@ -10,6 +10,8 @@ LAYOUT_GDS ?= build/yarra_xip/6_final.gds
 LEAVES_DB ?= build/yarra_xip/4_cts.odb
 FIGURES_DB ?= build/yarra_xip/6_final.odb
 FEED_DB ?= build/yarra_xip/6_final.odb
+WIRING_DB ?= build/eco/yarra_xip/6_eco.odb
+WIRING_BASE_DB ?= build/yarra_xip/6_final.odb
 FEED_PITCH ?= 100
 FEED_TOML ?= $(LAYOUT_OUT)/feed_points.toml
 # Parasitics for the clock figures, one file per corner; empty means placement estimates
@@ -23,7 +25,7 @@ LAYOUT_OPENROAD = openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 # $(call layout_db,DATABASE): load.tcl reads the database by name from FLOW_BUILD
 layout_db = FLOW_BUILD=$(abspath $(dir $(1))) LAYOUT_DB=$(notdir $(1))
 
-.PHONY: check-layout check-topmetal2 check-leaves clock-figures feed-points \
+.PHONY: check-layout check-topmetal2 check-leaves clock-figures feed-points check-clock-wiring \
   check-layout-selftest
 
 check-layout: check-topmetal2 check-leaves clock-figures feed-points
@@ -54,6 +56,12 @@ clock-figures:
 	@{ printf 'corner\tclock\tfigure\tvalue\n'; cat $(LAYOUT_OUT)/clock_figures_slow.tsv $(LAYOUT_OUT)/clock_figures_fast.tsv; } \
 	  > $(LAYOUT_OUT)/clock_figures.tsv
 	@column -t -s '	' $(LAYOUT_OUT)/clock_figures.tsv
+
+check-clock-wiring:
+	@mkdir -p $(LAYOUT_OUT)
+	@WIRING_DB=$(abspath $(WIRING_DB)) WIRING_BASE_DB=$(abspath $(WIRING_BASE_DB)) \
+	  $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/clock_wiring.tcl > $(LAYOUT_OUT)/clock_wiring.log 2>&1; \
+	  status=$$?; grep -v -E '^\[(INFO|WARNING)' $(LAYOUT_OUT)/clock_wiring.log; exit $$status
 
 feed-points:
 	@mkdir -p $(dir $(FEED_TOML))
@@ -94,4 +102,7 @@ check-layout-selftest:
 	$(call must_fail,figures_no_tree,no clock tree,$(SELFTEST_MAKE) clock-figures FIGURES_DB=$(SELFTEST_PLACED))
 	$(call must_fail,figures_no_spef,cannot read file,$(SELFTEST_MAKE) clock-figures FIGURES_DB=$(LEAVES_DB) FIGURES_SPEF_FAST=$(SELFTEST_OUT)/missing.spef)
 	$(call must_fail,feed_points_no_grid,has no net VDD,$(SELFTEST_MAKE) feed-points FEED_DB=$(SELFTEST_FLOORPLAN) FEED_TOML=$(SELFTEST_OUT)/feed_points.toml)
+	WIRING_BASE_DB=$(abspath $(WIRING_BASE_DB)) SELFTEST_DB=$(abspath $(SELFTEST_OUT))/wiring_cut.odb \
+	  $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/selftest_wiring.tcl > $(SELFTEST_OUT)/wiring_cut_build.log 2>&1
+	$(call must_fail,wiring_cut,^FAIL: 1 clock nets differ,$(SELFTEST_MAKE) check-clock-wiring WIRING_DB=$(SELFTEST_OUT)/wiring_cut.odb)
 	@echo "PASS: every layout check failed on its bad input"

@@ -148,6 +148,8 @@ eco-gate-checks: eco-layout
 	  $(MAKE) --no-print-directory $$check GATE_NETLIST=$(ECO_FLOW_BUILD)/6_eco.v GATE_WORK=$(ECO_FLOW_BUILD)/checks \
 	    || { echo "eco-gate-checks: $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory check-clock-wiring WIRING_DB=$(ECO_FLOW_BUILD)/6_eco.odb WIRING_BASE_DB=$(ECO_BASE_DB) \
+	  || { echo "eco-gate-checks: check-clock-wiring failed"; status=1; }; \
 	exit $$status
 
 # Setup and hold of the ECO's own paths on sign-off's extracted parasitics,

@@ -95,6 +95,9 @@ proc hold_net {source net} {
       via { odb::dbSBox_create $special [$block findVia $name] {*}[lrange $shape 2 3] NONE }
     }
   }
+  # The router reads a special net's guides too, and stops on them
+  # (DRT-0218), so they go.
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
   $net setSpecial
 }
 

@@ -223,8 +223,10 @@ class Plan:
         self.report = []
         self.base_nets = set(base.netlist.drivers) | set(base.netlist.loads)
         self.by_value = defaultdict(list)
+        # An input port's net feeds only its port buffer, so new loads take the
+        # buffer's output, which carries the same function.
         for net, value in base.values.items():
-            if net in base.netlist.drivers:
+            if net in base.netlist.drivers and base.netlist.drivers[net][0] != "port":
                 self.by_value[value].append(net)
         self.loads = {net: len(loads) for net, loads in base.netlist.loads.items()}
 
@@ -703,18 +705,29 @@ def choose_nets(plan, places):
         if chosen is None:
             full = places.nearest(value, point, False)
             scan = [load for load in plan.base.netlist.loads[full] if load[1] == "SCD" and load not in rewired]
-            if not scan:
-                raise ValueError(f"net {full} has no free load and no scan data load to move")
-            instance, scan_pin = min(scan, key=lambda load: distance(plan.base.place(load[0]), point))
+            driver = plan.base.netlist.drivers[full]
+            port_net = plan.base.pins(driver[0]).get("A") if driver[0] != "port" else None
+            if port_net is not None and plan.base.netlist.drivers.get(port_net, ("",))[0] != "port":
+                port_net = None
             buffer_name = plan.new_name("buffer")
             buffer = plan.add_cell(buffer_name, TREE_BUFFER, "logic")
-            buffer["pins"]["A"] = full
             chosen = plan.new_net()
             buffer["pins"]["X"] = chosen
-            buffer["place"] = mean([plan.base.place(instance), point])
-            plan.connects.append((instance, scan_pin, chosen))
-            rewired.add((instance, scan_pin))
-            plan.report.append(f"Fanout: {full} is full, so {buffer_name} takes over {plain(instance)}/{scan_pin}")
+            if scan:
+                instance, scan_pin = min(scan, key=lambda load: distance(plan.base.place(load[0]), point))
+                buffer["pins"]["A"] = full
+                buffer["place"] = mean([plan.base.place(instance), point])
+                plan.connects.append((instance, scan_pin, chosen))
+                rewired.add((instance, scan_pin))
+                plan.report.append(f"Fanout: {full} is full, so {buffer_name} takes over {plain(instance)}/{scan_pin}")
+            elif port_net is not None:
+                # A full port buffer gets a second buffer on the port beside it
+                buffer["pins"]["A"] = port_net
+                buffer["place"] = plan.base.place(driver[0])
+                plan.loads[port_net] = plan.loads.get(port_net, 0) + 1
+                plan.report.append(f"Fanout: {full} is full, so {buffer_name} is a second buffer on {port_net}")
+            else:
+                raise ValueError(f"net {full} has no free load, no scan data load to move and no port")
         else:
             plan.loads[chosen] = plan.loads.get(chosen, 0) + 1
         if isinstance(name, tuple):
