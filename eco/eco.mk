@@ -119,12 +119,11 @@ eco-patch-stage:
 	  $(call flow_tcl,7_1_patch,$(ECO_SCRIPTS)/patch.tcl,$(ECO_ENV)),$(ECO_ENV))
 
 eco-route-stage: eco-patch-stage
-	$(call flow_stage,7_2_route,$(FLOW_OUT)/7_1_patch.odb $(ECO_SCRIPTS)/route.tcl $(ECO_SCRIPTS)/hold.tcl \
-	  $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/7_2_route.odb,\
+	$(call flow_stage,7_2_route,$(FLOW_OUT)/7_1_patch.odb $(ECO_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/7_2_route.odb,\
 	  $(call flow_tcl,7_2_route,$(ECO_SCRIPTS)/route.tcl,$(ECO_ENV)),$(ECO_ENV))
 
 eco-reroute-stage: eco-route-stage
-	$(call flow_stage,7_3_reroute,$(FLOW_OUT)/7_2_route.odb $(FLOW_OUT)/7_1_patch.odb $(ECO_SCRIPTS)/reroute.tcl $(ECO_SCRIPTS)/hold.tcl \
+	$(call flow_stage,7_3_reroute,$(FLOW_OUT)/7_2_route.odb $(FLOW_OUT)/7_1_patch.odb $(ECO_SCRIPTS)/reroute.tcl \
 	  $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/7_3_reroute.odb,\
 	  $(call flow_tcl,7_3_reroute,$(ECO_SCRIPTS)/reroute.tcl,$(ECO_ENV)),$(ECO_ENV))
 

@@ -24,23 +24,6 @@ proc wire_state {} {
 }
 set before [wire_state]
 
-# Held clock wiring
-# The router rips up and reroutes neighbours of the changed nets, clock nets
-# too. On the R11 to R13 layouts it rerouted some 240 of the frozen tree's
-# nets, and the local root net of the output register's clock gate then ran
-# upright on Metal2 through two base cells' pin access, a spot that no rip-up
-# round could clear. Every clock net that keeps its base wiring is therefore
-# held as special wiring while the router runs, and gets its own wiring back
-# from 7_1_patch.odb at the end. Only the leaves with new sinks are routed.
-# Held nets are spaced from their neighbours by the layer's own rule, not by
-# the tree's double-spacing rule.
-source $::env(ECO_SCRIPTS)/hold.tcl
-set source_db [odb::dbDatabase_create]
-odb::read_db $source_db $::env(FLOW_BUILD)/7_1_patch.odb
-set source [[$source_db getChip] getBlock]
-set held [hold_clock_nets $block $source]
-puts "Route: [llength $held] clock nets held"
-
 set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_SIGNAL_LAYERS)
 set drc_report $reports/7_2_route_drc.rpt
 # The router writes its report, empty when clean, at the end of each run; a
@@ -76,14 +59,10 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_route {*}$route_args
 }
 
-release_clock_nets $block $source $held
-
 # Figures
 set after [wire_state]
 set rerouted 0
-set held_names [dict create {*}[concat {*}[lmap name $held {list $name 1}]]]
 dict for {name state} $after {
-  if {[dict exists $held_names $name]} continue
   if {![dict exists $before $name] || [dict get $before $name] ne $state} { incr rerouted }
 }
 set drc [llength [drc_violations $drc_report]]
