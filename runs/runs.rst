@@ -138,3 +138,13 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - base 0; ECO 2
      - 51,955
      - 59.5% (cells 789,438 um2, macros 801,698 um2)
+   * - R14 ECO sign-off, port buffer, held clock wiring (r14_eco_signoff.rst)
+     - 2d51182 (base), e4aab17 (ECO)
+     - ECO: GDS and whole sign-off run (SIGNOFF PASS), views read back; held clock wiring stalled the router
+     - +0.081 (ECO, sign-off, extracted)
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 52,279 (ECO)
+     - 59.7% (ECO)
