@@ -166,5 +166,19 @@ Figures
      - 0
      - 0
 
+Release bars
+------------
+
+``signoff run --release`` ran on both configurations from the main checkout at commit e651a18, side by side
+(ECO on 6 threads, base on 4), on the base layout of R12 and the ECO layout above::
+
+    yarra_xip_eco   PASS  lock 1 of 1, drc 3 of 3 (1892 s), record 20 of 20
+                    SIGNOFF PASS yarra_xip_eco: 31 passed; not applicable: rebuilt, levels, faults
+    yarra_xip       PASS  lock 2 of 2, drc 3 of 3 (2350 s), record 19 of 19
+                    SIGNOFF PASS yarra_xip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both release DRC runs note that the kit's extra rules were not run, because the release of a design over
+10,000 cells leaves them out. The recorded runs (R12 for the base, R14 for the ECO) ran them and passed.
+
 Not done in R14: ``make signoff`` from a clean checkout that builds both revisions in one run. It was started in
-a fresh clone of e4aab17 with an empty build folder (folder r15) at 19:09 UTC.
+a fresh clone of e4aab17 with an empty build folder at 19:09 UTC, and its record follows in the next run.

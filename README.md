@@ -13,37 +13,39 @@ The picture shows the routed base layout of run R12 (a fresh clone of commit 2d5
 folder): decrypt engine red, fill buffers blue, tweak encryptor green, AXI read unit orange, cache control
 purple, APB grey, logic shared between units yellow, SRAM macros light grey.
 
-**Status: not signed off.** The base revision is signed off from a clean checkout: run R12 built it from a fresh
-clone of commit 2d51182 with an empty build folder (`make gds`), and `signoff run signoff/yarra_xip.toml
---record` gave SIGNOFF PASS, with the project's own checks passing on its layout. Run R13 passed the release bars
-on the same layout. The ECO revision is not: its patch places 322 cells, but detailed routing leaves two Metal2
-violations at one spot beside the output register's clock tree, and three different ways of rerouting it have
-missed that spot (runs/r13_release_eco_route.rst). The ECO revision has no sign-off yet (signoff/pending, row
-`eco-layout`).
+**Status: both revisions pass sign-off, with one own check open on the ECO revision.** Run R12 built the base
+revision from a fresh clone of commit 2d51182 with an empty build folder, and `signoff run
+signoff/yarra_xip.toml --record` gave SIGNOFF PASS, with the project's own checks passing. Run R14 built the ECO
+revision on that base in a fresh clone of commit e4aab17, and `signoff run signoff/yarra_xip_eco.toml --record`
+gave SIGNOFF PASS. The ECO's own check of the frozen clock wiring fails: its routing moves the wiring of 246
+clock nets (signoff/pending, row `eco-clock-wiring`). No single `make signoff` has yet built both revisions from
+an empty build folder in one run (see Release).
 
 ## Targets and results
 
-Figures come from run R12 (commit 2d51182, a fresh clone with an empty build folder), unless the source column
-says otherwise. Timing is sign-off's: extracted parasitics, 5% OCV, slow, typical and fast corners, each mode
-alone. Every figure that sign-off records equals that of run R11 (commit 438e509, the same design and flow),
-so runs/signoff.csv did not change (runs/r12_clean_clone_eco_route.rst).
+Base figures come from run R12 (commit 2d51182, a fresh clone with an empty build folder) and ECO figures from
+run R14 (commit e4aab17, on R12's base database), unless the source column says otherwise. Timing is
+sign-off's: extracted parasitics, 5% OCV, slow, typical and fast corners, each mode alone. Every figure that
+sign-off records for the base equals that of run R11 (commit 438e509, the same design and flow), so
+runs/signoff.csv did not change in R12 (runs/r12_clean_clone_eco_route.rst, runs/r14_eco_signoff.rst).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, slow corner | 140 MHz (7.142 ns) | met: worst setup slack +0.109 ns (decrypt engine round loop) | sign-off `slack` |
-| APB clock | 50 MHz | met | sign-off `slack` |
-| Scan shift | 25 MHz | met: worst setup slack +5.281 ns | sign-off `slack` |
-| Hold, every corner and mode | met | met: worst +0.053 ns, fast corner | sign-off `slack` |
-| Crossings and asynchronous resets | 7.0 ns | met | sign-off `slack`, `crossings` |
-| Hit latency, AR to first R beat | 5 cycles | 4 | bench `latency` |
-| Miss latency, last ciphertext beat to R | 14 cycles | 13 | bench `latency` |
-| Sustained sequential misses | 22 cycles per line | 22.0 | bench `workload` |
-| Outline | 1.6:1, long edge north, 52% | 2116.80 x 1323.00 um (1.600), 52.2% at the floorplan, 59.5% placed | sign-off `goals`, own count |
-| Size (an estimate) | about 32,000 placed cells | 51,955 placed, 40,669 synthesized logic cells and flops (doc/plan.rst, Planned size) | sign-off `size`, `placement` |
-| Static IR drop, fed at assumed chip straps | 3% per rail | 0.13% (1.6 mV, VSS) at assumed 100 um TopMetal2 straps (doc/integration.rst) | sign-off `ir` |
-| Power at the workload | none | 44.3 mW at 140 MHz, typical corner, of which the clock 9.6 mW | sign-off `power` |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 14 of 14 bench items, lines 99.2%, branches 98.7%, mutants 29 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
-| ECO size | at most 400 cells added or moved | 322 added and 0 moved by the patch on the R12 base (`7_1_patch`); its routing leaves 2 violations (R13), so not signed off | own count of the patch stage |
+| Target | Limit | Base (R12) | ECO (R14) | Source |
+|---|---|---|---|---|
+| Core clock, slow corner | 140 MHz (7.142 ns) | met: worst setup slack +0.109 ns (decrypt engine round loop) | met: +0.081 ns (the same loop) | sign-off `slack` |
+| APB clock | 50 MHz | met | met | sign-off `slack` |
+| Scan shift | 25 MHz | met: worst setup slack +5.281 ns | met: +5.281 ns | sign-off `slack` |
+| Hold, every corner and mode | met | met: worst +0.053 ns, fast corner | met: +0.055 ns, fast corner | sign-off `slack` |
+| Crossings and asynchronous resets | 7.0 ns | met | met | sign-off `slack`, `crossings` |
+| Hit latency, AR to first R beat | 5 cycles | 4 | 4 | bench `latency` |
+| Miss latency, last ciphertext beat to R | 14 cycles | 13 | 13 | bench `latency` |
+| Sustained sequential misses | 22 cycles per line | 22.0 | 22.0 | bench `workload` |
+| Outline | 1.6:1, long edge north, 52% | 2116.80 x 1323.00 um (1.600), 52.2% at the floorplan, 59.5% placed | the same outline, 59.7% placed | sign-off `goals`, own count |
+| Size (an estimate) | about 32,000 placed cells | 51,955 placed, 40,669 synthesized logic cells and flops (doc/plan.rst, Planned size) | 52,279 placed | sign-off `size`, `placement` |
+| Static IR drop, fed at assumed chip straps | 3% per rail | 0.13% (1.6 mV, VSS) at assumed 100 um TopMetal2 straps (doc/integration.rst) | 0.13% (1.6 mV) | sign-off `ir` |
+| Power at the workload | none | 44.3 mW at 140 MHz, typical corner, of which the clock 9.6 mW | 44.6 mW, of which the clock 9.65 mW | sign-off `power` |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 14 of 14 bench items, lines 99.2%, branches 98.7%, mutants 29 of 30 and 20 of 20 | 16 of 16 bench items, lines 99.2%, branches 98.7%, mutants 96.7% and 100% | sign-off `bench`, `coverage`, `mutants` |
+| ECO size | at most 400 cells added or moved | | 323 added, 0 moved (1 tie cell removed, 0 resized, 1,421 nets rerouted) | sign-off `frozen`, `goals` |
+| ECO slack into the engine's output register | none (the plan keeps 0.4 ns for the ECO) | +0.959 ns | +0.632 ns with the 128 selects | own `eco-timing` on sign-off's parasitics |
 
 `SBOX_COLUMNS` is 16 rather than 8 because at 8 an isolated sequential miss from a 200 MB/s flash misses the
 14-cycle latency (doc/design_review.rst, case S4). The planned size is corrected in doc/plan.rst.
@@ -52,23 +54,21 @@ so runs/signoff.csv did not change (runs/r12_clean_clone_eco_route.rst).
 
 Closed in run R12 for the base revision, from a clean checkout: every sign-off check (function, logic, timing,
 layout, DRC with the kit's deck, LVS, IR drop and power) and the project's own checks (scan shift through all
-nine chains, four-state reset, nothing on TopMetal2, free slots on the clock leaves of the ECO, clock figures). The ECO reserve, the
-setup slack into the engine's output register, is +0.959 ns against the plan's 0.4 ns.
+nine chains, four-state reset, nothing on TopMetal2, free slots on the clock leaves of the ECO, clock figures).
+The ECO reserve, the setup slack into the engine's output register, is +0.959 ns against the plan's 0.4 ns.
+
+Closed in run R14 for the ECO revision: every sign-off check, with the base's ports, pins, pin order, outline
+and clock tree frozen, and its scan shift and four-state reset on the ECO's netlist. Its patch adds 323 cells
+and moves none, and its routing of the changed nets ends without a router violation. Its hand-off views were
+written and read back.
 
 Open, or met only in part:
 
-- The ECO revision is not signed off. Its patch on the R12 base (as on R11) adds 322 cells and moves none,
-  within the 400 allowed, with +0.742 ns of estimated setup slack on the rewired registers, but detailed
-  routing of its 660 changed nets leaves two violations at one spot of Metal2, where the root net of the
-  output register's local clock tree passes the pin access of two base cells. Three attempts missed it:
-  rerouting the nets of the violations and their neighbourhood with the clock net's double-spacing rule off
-  (R11, R12), rerouting the clock net alone (R13) and moving the clock net's Metal2 guide to Metal4 (R13).
-  Probes outside the flow cleared the spot, but each from a state that the flow does not reach, and the
-  detailed router does not hold a net to its guides. What limits it is that the ECO's routing rips up the base's clock
-  wiring there. The next attempt holds the frozen clock nets' wiring while the changed nets are routed. The
-  reroute stage now goes on from its database with the violations, so that the ECO's sign-off, gate-level
-  checks and views can run on the best routed database; none of them has run yet. On the R8 base the same
-  patch routed clean.
+- The ECO's routing gives 246 of the clock tree's 1,333 nets other wiring than in the base, though their cells
+  and pins stay, so the project's `check-clock-wiring` fails on the ECO revision. The router rips up and
+  reroutes clock nets beside the nets it routes, and the ECO's timing is signed off with that wiring. Holding
+  the frozen clock nets as special wiring while the patch routes stalled the router at 77 violations and
+  crashed its database write (runs/r14_eco_signoff.rst), so no way to keep the clock wiring is in the flow yet.
 - The clock skew over the core registers is 0.289 ns at the slow corner, above the 0.2 ns that the plan aims
   at. It is not a limit of the specification, and sign-off's clock checks pass.
 - The SRAMs are clocked 0.652 ns ahead of the registers. Balanced read and write slack would need 0.112 ns
@@ -84,12 +84,17 @@ The limits in signoff/ are the specification's, and none is relaxed.
 
 ## Release
 
-Release 1.0 is not made, because the ECO revision is not signed off: detailed routing of its patch leaves two
-violations at one spot (runs/r13_release_eco_route.rst). The base revision passes the release bars on its own.
-Run R13 ran `signoff run signoff/yarra_xip.toml --release` on the layout of run R12 (a fresh clone of commit
-2d51182 with an empty build folder), with the locked limits compared and every recorded figure equal to
-runs/signoff.csv, and it gave SIGNOFF PASS. The base's hand-off views (`make handoff-base`) were written from
-that layout and read back (READBACK PASS). The ECO revision's views and its release run have not been made.
+Release 1.0 is not made yet, because no single `make signoff` has built both revisions from a clean checkout
+with an empty build folder. Each revision has passed sign-off from a fresh clone: the base in run R12 (commit
+2d51182, an empty build folder) and the ECO in run R14 (commit e4aab17, on R12's base database). Both hand-off
+views were written from those layouts and read back (READBACK PASS). `signoff run --release` on the base gave
+SIGNOFF PASS in run R13, with the locked limits compared and every recorded figure equal to runs/signoff.csv.
+Run R14 ran `signoff run --release` on both configurations at commit e651a18, on the layouts above, and both
+gave SIGNOFF PASS (base 30 passed, ECO 31 passed, locked limits compared, every recorded figure equal to
+runs/signoff.csv). Without its over-10,000-cell waiver the release DRC leaves out the kit's extra rules, which
+the ECO's recorded run (R14) and the base's (R12) ran and passed. The ECO's open own check (`eco-clock-wiring`)
+stays listed in any release. The remaining step is `make signoff` from a fresh clone with an empty build
+folder, which was started at commit e4aab17 in run R14.
 
 ## RTL freeze
 
@@ -120,6 +125,7 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (De
 | `make handoff` | the hand-off views of both revisions into build/handoff/, read back once |
 | `make eco-bench` | the ECO revision's testbench on the patched sources (`make eco-src` writes them) |
 | `make eco-gds` | the ECO revision: its synthesis, the patch of the routed base database, routing and GDS |
+| `make eco-gate-checks` | scan shift and four-state reset on the ECO's netlist, and its clock wiring against the base's |
 
 A stage runs again only when the content of its inputs changes, so a build folder kept from an earlier checkout
 is reused where it still fits.
