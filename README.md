@@ -91,8 +91,8 @@ views were written from those layouts and read back (READBACK PASS). `signoff ru
 SIGNOFF PASS in run R13, with the locked limits compared and every recorded figure equal to runs/signoff.csv.
 Run R14 ran `signoff run --release` on both configurations at commit e651a18, on the layouts above, and both
 gave SIGNOFF PASS (base 30 passed, ECO 31 passed, locked limits compared, every recorded figure equal to
-runs/signoff.csv). Without its over-10,000-cell waiver the release DRC leaves out the kit's extra rules, which
-the ECO's recorded run (R14) and the base's (R12) ran and passed. The ECO's open own check (`eco-clock-wiring`)
+runs/signoff.csv). For a design of over 10,000 cells the release DRC leaves out the kit's extra rules, which
+the recorded runs of both revisions (R12 and R14) ran and passed. The ECO's open own check (`eco-clock-wiring`)
 stays listed in any release. The remaining step is `make signoff` from a fresh clone with an empty build
 folder, which was started at commit e4aab17 in run R14.
 
