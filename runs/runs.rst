@@ -148,3 +148,13 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - 0
      - 52,279 (ECO)
      - 59.7% (ECO)
+   * - R15 make signoff for both revisions from a fresh clone (r15_clean_make_signoff.rst)
+     - e4aab17
+     - both: GDS and whole sign-off run (SIGNOFF PASS); own checks pass but the ECO's clock wiring
+     - +0.109 (base), +0.081 (ECO)
+     - 0
+     - +0.053 (base), +0.055 (ECO)
+     - 0
+     - 0
+     - 51,955 (base), 52,279 (ECO)
+     - 59.5% (base), 59.7% (ECO)

@@ -18,8 +18,8 @@ revision from a fresh clone of commit 2d51182 with an empty build folder, and `s
 signoff/yarra_xip.toml --record` gave SIGNOFF PASS, with the project's own checks passing. Run R14 built the ECO
 revision on that base in a fresh clone of commit e4aab17, and `signoff run signoff/yarra_xip_eco.toml --record`
 gave SIGNOFF PASS. The ECO's own check of the frozen clock wiring fails: its routing moves the wiring of 246
-clock nets (signoff/pending, row `eco-clock-wiring`). No single `make signoff` has yet built both revisions from
-an empty build folder in one run (see Release).
+clock nets (signoff/pending, row `eco-clock-wiring`). Run R15 repeated both from one `make signoff` on a fresh
+clone with an empty build folder (see Release).
 
 ## Targets and results
 
@@ -84,17 +84,15 @@ The limits in signoff/ are the specification's, and none is relaxed.
 
 ## Release
 
-Release 1.0 is not made yet, because no single `make signoff` has built both revisions from a clean checkout
-with an empty build folder. Each revision has passed sign-off from a fresh clone: the base in run R12 (commit
-2d51182, an empty build folder) and the ECO in run R14 (commit e4aab17, on R12's base database). Both hand-off
-views were written from those layouts and read back (READBACK PASS). `signoff run --release` on the base gave
-SIGNOFF PASS in run R13, with the locked limits compared and every recorded figure equal to runs/signoff.csv.
-Run R14 ran `signoff run --release` on both configurations at commit e651a18, on the layouts above, and both
-gave SIGNOFF PASS (base 30 passed, ECO 31 passed, locked limits compared, every recorded figure equal to
-runs/signoff.csv). For a design of over 10,000 cells the release DRC leaves out the kit's extra rules, which
-the recorded runs of both revisions (R12 and R14) ran and passed. The ECO's open own check (`eco-clock-wiring`)
-stays listed in any release. The remaining step is `make signoff` from a fresh clone with an empty build
-folder, which was started at commit e4aab17 in run R14.
+Release 1.0 is commit e4aab17 (design and flow; later commits change only documents, runs/ and signoff/pending).
+Run R15 ran `make signoff` on a fresh clone of it with an empty build folder: it built both revisions, and both
+gave SIGNOFF PASS with figures equal to runs/signoff.csv. Run R14 ran `signoff run --release` on both
+configurations, with the locked limits compared, on layouts that R15 rebuilt exactly, and both gave SIGNOFF
+PASS. For a design of over 10,000 cells the release DRC leaves out the kit's extra rules, which the recorded
+runs ran and passed. Both revisions' hand-off views were written and read back (READBACK PASS).
+
+One item stays open in the release: the ECO revision's own clock-wiring check fails (246 rerouted clock nets,
+signoff/pending row `eco-clock-wiring`), so `make signoff` ends with an error for that check alone.
 
 ## RTL freeze
 
