@@ -59,7 +59,7 @@ clock-figures:
 
 check-clock-wiring:
 	@mkdir -p $(LAYOUT_OUT)
-	@WIRING_DB=$(abspath $(WIRING_DB)) WIRING_BASE_DB=$(abspath $(WIRING_BASE_DB)) \
+	@$(LAYOUT_ENV) WIRING_DB=$(abspath $(WIRING_DB)) WIRING_BASE_DB=$(abspath $(WIRING_BASE_DB)) \
 	  $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/clock_wiring.tcl > $(LAYOUT_OUT)/clock_wiring.log 2>&1; \
 	  status=$$?; grep -v -E '^\[(INFO|WARNING)' $(LAYOUT_OUT)/clock_wiring.log; exit $$status
 

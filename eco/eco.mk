@@ -100,7 +100,7 @@ ECO_ENV = ECO_BASE=$(abspath $(ECO_BASE_DB)) ECO_NETLIST=$(FLOW_OUT)/1_synth.v E
   FLOW_SCRIPTS=$(FLOW_SCRIPTS) ROUTE_THREADS=$(ECO_THREADS)
 ECO_PLANNER := $(ECO_SCRIPTS)/patch_plan.py $(ECO_SCRIPTS)/netlists.py $(ECO_SCRIPTS)/dump.tcl
 
-.PHONY: eco-layout eco-gds eco-patch-stage eco-route-stage eco-reroute-stage eco-final-stage eco-gds-stage
+.PHONY: eco-layout eco-gds eco-patch-stage eco-route-stage eco-final-stage eco-gds-stage
 
 eco-layout: eco-synth $(ECO_BASE_DB)
 	$(ECO_STAGES) eco-final-stage
@@ -115,20 +115,23 @@ $(ECO_BASE_DB):
 
 eco-patch-stage:
 	$(call flow_stage,7_1_patch,$(abspath $(ECO_BASE_DB)) $(FLOW_OUT)/1_synth.v $(ECO_SCRIPTS)/patch.tcl \
-	  $(ECO_SCRIPTS)/timing.tcl $(ECO_PLANNER) $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC),$(FLOW_OUT)/7_1_patch.odb,\
+	  $(ECO_SCRIPTS)/timing.tcl $(ECO_PLANNER) $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/wires.tcl $(FLOW_SDC),$(FLOW_OUT)/7_1_patch.odb,\
 	  $(call flow_tcl,7_1_patch,$(ECO_SCRIPTS)/patch.tcl,$(ECO_ENV)),$(ECO_ENV))
 
+# The route stage runs three sessions: the patched database out as DEF and
+# guides, the routing with the clock wiring held, and the copy of its signal
+# wiring back into the patched database.
+ECO_ROUTE_SCRIPTS := $(ECO_SCRIPTS)/export.tcl $(ECO_SCRIPTS)/held_route.tcl $(ECO_SCRIPTS)/route.tcl \
+  $(FLOW_SCRIPTS)/wires.tcl $(FLOW_SCRIPTS)/load.tcl
+
 eco-route-stage: eco-patch-stage
-	$(call flow_stage,7_2_route,$(FLOW_OUT)/7_1_patch.odb $(ECO_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/7_2_route.odb,\
+	$(call flow_stage,7_2_route,$(FLOW_OUT)/7_1_patch.odb $(ECO_ROUTE_SCRIPTS),$(FLOW_OUT)/7_2_route.odb,\
+	  $(call flow_tcl,7_2_export,$(ECO_SCRIPTS)/export.tcl,$(ECO_ENV)) && \
+	  $(call flow_tcl,7_2_held,$(ECO_SCRIPTS)/held_route.tcl,$(ECO_ENV)) && \
 	  $(call flow_tcl,7_2_route,$(ECO_SCRIPTS)/route.tcl,$(ECO_ENV)),$(ECO_ENV))
 
-eco-reroute-stage: eco-route-stage
-	$(call flow_stage,7_3_reroute,$(FLOW_OUT)/7_2_route.odb $(FLOW_OUT)/7_1_patch.odb $(ECO_SCRIPTS)/reroute.tcl \
-	  $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/7_3_reroute.odb,\
-	  $(call flow_tcl,7_3_reroute,$(ECO_SCRIPTS)/reroute.tcl,$(ECO_ENV)),$(ECO_ENV))
-
-eco-final-stage: eco-reroute-stage
-	$(call flow_stage,6_eco,$(FLOW_OUT)/7_3_reroute.odb $(FLOW_OUT)/1_synth.v $(ECO_SCRIPTS)/final.tcl $(ECO_PLANNER) \
+eco-final-stage: eco-route-stage
+	$(call flow_stage,6_eco,$(FLOW_OUT)/7_2_route.odb $(FLOW_OUT)/1_synth.v $(ECO_SCRIPTS)/final.tcl $(ECO_PLANNER) \
 	  $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/6_eco.odb,\
 	  $(call flow_tcl,6_eco,$(ECO_SCRIPTS)/final.tcl,$(ECO_ENV)),$(ECO_ENV))
 

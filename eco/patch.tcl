@@ -3,6 +3,7 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source [file join $::env(ECO_SCRIPTS) dump.tcl]
 source [file join $::env(ECO_SCRIPTS) timing.tcl]
+source $::env(FLOW_SCRIPTS)/wires.tcl
 set ::clock_tree_built 1
 set eco_build $::env(FLOW_BUILD)
 set ::env(FLOW_BUILD) [file dirname $::env(ECO_BASE)]
@@ -231,6 +232,139 @@ for {set round 0} {$round < 3} {incr round} {
 set sizes {}
 dict for {name master} $resized { dict incr sizes $master }
 puts "Sizing: [dict size $resized] new cells resized: $sizes"
+
+# New cells clear of the clock wiring
+# The clock wiring stays as the base has it, and the router reaches a pin
+# under a clock net's Metal2 only by moving that wire. On the R14 patch twelve
+# new cells sat so and kept the held routing at 23 shorts (R16). Each such
+# cell moves to the nearest free sites, in its own row first, where none of
+# its pins lies within 0.1 um of clock Metal2. The leaves that take new flops
+# are routed again and don't count.
+set grid 10000
+set clock_metal2 {}
+proc add_box {x0 y0 x1 y1} {
+  global grid clock_metal2
+  for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+    for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+      dict lappend clock_metal2 $gx,$gy [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[dict exists $changed_nets [$net getName]]} continue
+  foreach shape [wire_shapes [$net getWire]] {
+    lassign $shape kind
+    if {$kind in {segment rect}} {
+      lassign $shape kind layer x0 y0 x1 y1
+      if {$layer eq "Metal2"} { add_box $x0 $y0 $x1 $y1 }
+      continue
+    }
+    lassign $shape kind name x y
+    set via [expr {$kind eq "tech_via" ? [[ord::get_db_tech] findVia $name] : [$block findVia $name]}]
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] eq "Metal2"} {
+        add_box [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+      }
+    }
+  }
+}
+
+proc covered {inst} {
+  global grid clock_metal2
+  set margin 100
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+      for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+        if {![dict exists $clock_metal2 $gx,$gy]} continue
+        foreach wire [dict get $clock_metal2 $gx,$gy] {
+          lassign $wire a0 b0 a1 b1
+          if {$x1 > $a0 && $x0 < $a1 && $y1 > $b0 && $y0 < $b1} { return 1 }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Occupied sites of each row, with the macros' rows blocked
+set occupied {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  if {[[$inst getMaster] isBlock]} {
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] >= [$box yMin] && [$row_box yMin] < [$box yMax]} {
+        dict lappend occupied [$row_box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+      }
+    }
+  }
+}
+set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]
+}]]
+
+proc free {name y x0 x1} {
+  global occupied
+  if {![dict exists $occupied $y]} { return 1 }
+  foreach entry [dict get $occupied $y] {
+    lassign $entry a0 a1 other
+    if {$other ne $name && $x1 > $a0 && $x0 < $a1} { return 0 }
+  }
+  return 1
+}
+
+set cleared 0
+set unmoved {}
+dict for {name entry} $new_cells {
+  set inst [$block findInst $name]
+  if {![covered $inst]} continue
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set width [[$inst getMaster] getWidth]
+  set index [lsearch -integer -index 0 $rows $y]
+  set found 0
+  foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+    set row [lindex $rows [expr {$index + $step}]]
+    if {$index + $step < 0 || $row eq ""} continue
+    lassign $row row_y row_x0 row_x1 row_orient site
+    for {set k 0} {$k <= 200 && !$found} {incr k} {
+      foreach sign {1 -1} {
+        set candidate [expr {$x + $sign * $k * $site}]
+        if {$candidate < $row_x0 || $candidate + $width > $row_x1} continue
+        if {![free $name $row_y $candidate [expr {$candidate + $width}]]} continue
+        $inst setOrient [expr {$step == 0 ? $orient : $row_orient}]
+        $inst setLocation $candidate $row_y
+        if {[covered $inst]} continue
+        set found 1
+        break
+      }
+    }
+    if {$found} break
+  }
+  if {!$found} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    lappend unmoved $name
+    continue
+  }
+  set box [$inst getBBox]
+  dict set occupied $y [lsearch -all -inline -not -exact -index 2 [dict get $occupied $y] $name]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $name]
+  incr cleared
+}
+check_placement -verbose
+displacement_report "Placement clear of the clock wiring"
+puts "Clock wiring: $cleared new cells moved clear of clock Metal2, [llength $unmoved] left under it: $unmoved"
 
 # Timing of the ECO's paths on placement parasitics
 estimate_parasitics -placement

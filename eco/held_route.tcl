@@ -1,0 +1,130 @@
+# Functional ECO: detailed routing with the frozen clock wiring held
+
+# The router cannot be told to leave a net alone, and on the patched
+# database it rerouted about 250 of the 1,333 clock nets (R13, R14). So this
+# session reads the patched design from DEF, turns the wiring of every clock
+# net into special wiring, which the router takes as fixed, and routes the
+# rest. The same change made on the database itself crashed the router's
+# database write (R14). Only the signal wiring of this session is copied
+# back into the patched database, by route.tcl.
+source $::env(FLOW_SCRIPTS)/wires.tcl
+set_thread_count $::env(ROUTE_THREADS)
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
+  read_lef $::env(SRAM_KIT)/lef/$macro.lef
+}
+read_def $build/7_2_patch.def
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_SIGNAL_LAYERS)
+
+# The router reads a special segment as a path along its direction and
+# extends it by half its width at each end, so each held segment is given
+# its direction and shortened by that much. Held as drawn, the base's own
+# clean wiring showed 2,811 spacing markers, and without the direction the
+# short segments were read across.
+proc hold {net} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set wire [$net getWire]
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach shape [wire_shapes $wire] {
+    switch [lindex $shape 0] {
+      segment - rect {
+        lassign $shape kind layer x0 y0 x1 y1
+        set layer [$tech findLayer $layer]
+        set dx [expr {$x1 - $x0}]
+        set dy [expr {$y1 - $y0}]
+        if {$dx >= $dy} {
+          odb::dbSBox_create $special $layer [expr {$x0 + $dy / 2}] $y0 [expr {$x1 - $dy / 2}] $y1 NONE \
+            $::odb::dbSBox_HORIZONTAL $dy
+        } else {
+          odb::dbSBox_create $special $layer $x0 [expr {$y0 + $dx / 2}] $x1 [expr {$y1 - $dx / 2}] NONE \
+            $::odb::dbSBox_VERTICAL $dx
+        }
+      }
+      tech_via {
+        lassign $shape kind name x y
+        odb::dbSBox_create $special [$tech findVia $name] $x $y NONE
+      }
+      via {
+        lassign $shape kind name x y
+        odb::dbSBox_create $special [$block findVia $name] $x $y NONE
+      }
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+}
+
+proc report_text {report} {
+  if {![file exists $report]} { error "held_route: the router wrote no report $report" }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+proc violations {report} {
+  return [llength [regexp -all -inline -line {^\s*violation type:.*$} [report_text $report]]]
+}
+
+# Clock nets
+set clocks 0
+set open 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] eq "NULL"} {
+    incr open
+  } elseif {[$net getSigType] eq "CLOCK"} {
+    hold $net
+    incr clocks
+  }
+}
+puts "Held: $clocks clock nets, $open nets to route"
+
+# The router's own check must find nothing on the held wiring before routing
+set check $reports/7_2_held_check.rpt
+drt::check_drc -output_file $check
+set markers [violations $check]
+puts "Markers with the clock wiring held: $markers"
+if {$markers} { error "held_route: $markers markers on the held wiring before routing, see $check" }
+
+# Guides of every net that is routed, from the patch's global route
+set input [open $build/7_2_patch.guide]
+set output [open $build/7_2_held.guide w]
+set keep 0
+while {[gets $input line] >= 0} {
+  if {$line ni {( )} && [llength $line] == 1} {
+    set net [$block findNet $line]
+    if {$net eq "NULL"} { error "held_route: guide of an unknown net $line" }
+    set keep [expr {![$net isSpecial]}]
+  }
+  if {$keep} { puts $output $line }
+}
+close $input
+close $output
+read_guides $build/7_2_held.guide
+
+# Routing
+set drc_report $reports/7_2_route_drc.rpt
+set route_args [list -output_drc $drc_report -droute_end_iter 12 -or_seed 42 -verbose 1]
+file delete $drc_report
+detailed_route {*}$route_args
+file copy -force $drc_report $reports/7_2_route_drc_first.rpt
+puts "First pass: [violations $drc_report] router violations"
+
+# Antennas
+for {set round 0} {$round < 3} {incr round} {
+  set antennas [check_antennas -report_file $reports/7_2_antennas_$round.txt]
+  puts "Antenna round $round: $antennas violating nets"
+  if {!$antennas} break
+  repair_antennas -ratio_margin 10
+  file delete $drc_report
+  detailed_route {*}$route_args
+}
+puts "Held route: [violations $drc_report] router violations"
+write_db $build/7_2_held.odb
