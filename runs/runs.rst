@@ -158,3 +158,13 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - 0
      - 51,955 (base), 52,279 (ECO)
      - 59.5% (base), 59.7% (ECO)
+   * - R16 ECO routed with the clock wiring held (r16_held_clock_wiring.rst)
+     - 2b38e29
+     - ECO: GDS and whole sign-off run (SIGNOFF PASS); own checks pass, clock wiring included
+     - +0.090 (ECO, sign-off, extracted)
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 52,282 (ECO)
+     - 59.7% (ECO)

@@ -19,18 +19,18 @@ yarra_xip,wire_length_um,3.61926e+06
 yarra_xip_eco,bench_hit_latency_cycles,4
 yarra_xip_eco,bench_miss_latency_cycles,13
 yarra_xip_eco,bench_miss_line_cycles,22
-yarra_xip_eco,cell_area_um2,794032
+yarra_xip_eco,cell_area_um2,794049
 yarra_xip_eco,core_area_um2,2.67446e+06
 yarra_xip_eco,die_area_um2,2.80053e+06
 yarra_xip_eco,die_aspect_ratio,1.6
 yarra_xip_eco,eco_cells_changed,323
 yarra_xip_eco,excepted_endpoints,1572
 yarra_xip_eco,exceptions,8
-yarra_xip_eco,hold_slack_ns,0.055133
+yarra_xip_eco,hold_slack_ns,0.057065
 yarra_xip_eco,max_delays_ns,7
 yarra_xip_eco,period_ns,7.142
-yarra_xip_eco,power_mw,44.6244
-yarra_xip_eco,setup_slack_ns,0.08127
+yarra_xip_eco,power_mw,44.6302
+yarra_xip_eco,setup_slack_ns,0.090322
 yarra_xip_eco,synth_cells,85860
 yarra_xip_eco,timed_endpoints,30144
-yarra_xip_eco,wire_length_um,3.70599e+06
+yarra_xip_eco,wire_length_um,3.70699e+06

@@ -13,39 +13,38 @@ The picture shows the routed base layout of run R12 (a fresh clone of commit 2d5
 folder): decrypt engine red, fill buffers blue, tweak encryptor green, AXI read unit orange, cache control
 purple, APB grey, logic shared between units yellow, SRAM macros light grey.
 
-**Status: both revisions pass sign-off, with one own check open on the ECO revision.** Run R12 built the base
+**Status: both revisions pass sign-off, and the project's own checks pass on both.** Run R12 built the base
 revision from a fresh clone of commit 2d51182 with an empty build folder, and `signoff run
-signoff/yarra_xip.toml --record` gave SIGNOFF PASS, with the project's own checks passing. Run R14 built the ECO
-revision on that base in a fresh clone of commit e4aab17, and `signoff run signoff/yarra_xip_eco.toml --record`
-gave SIGNOFF PASS. The ECO's own check of the frozen clock wiring fails: its routing moves the wiring of 246
-clock nets (signoff/pending, row `eco-clock-wiring`). Run R15 repeated both from one `make signoff` on a fresh
-clone with an empty build folder (see Release).
+signoff/yarra_xip.toml --record` gave SIGNOFF PASS, with the project's own checks passing. Run R16 built the ECO
+revision on that base with commit 2b38e29, whose routing holds the frozen clock wiring, and `signoff run
+signoff/yarra_xip_eco.toml --record` gave SIGNOFF PASS, with its scan shift, four-state reset and clock-wiring
+checks passing. Release 1.0 (commit e4aab17, run R15) predates that routing (see Release).
 
 ## Targets and results
 
 Base figures come from run R12 (commit 2d51182, a fresh clone with an empty build folder) and ECO figures from
-run R14 (commit e4aab17, on R12's base database), unless the source column says otherwise. Timing is
+run R16 (commit 2b38e29, on R12's base database), unless the source column says otherwise. Timing is
 sign-off's: extracted parasitics, 5% OCV, slow, typical and fast corners, each mode alone. Every figure that
 sign-off records for the base equals that of run R11 (commit 438e509, the same design and flow), so
-runs/signoff.csv did not change in R12 (runs/r12_clean_clone_eco_route.rst, runs/r14_eco_signoff.rst).
+runs/signoff.csv did not change in R12 (runs/r12_clean_clone_eco_route.rst, runs/r16_held_clock_wiring.rst).
 
-| Target | Limit | Base (R12) | ECO (R14) | Source |
+| Target | Limit | Base (R12) | ECO (R16) | Source |
 |---|---|---|---|---|
-| Core clock, slow corner | 140 MHz (7.142 ns) | met: worst setup slack +0.109 ns (decrypt engine round loop) | met: +0.081 ns (the same loop) | sign-off `slack` |
+| Core clock, slow corner | 140 MHz (7.142 ns) | met: worst setup slack +0.109 ns (decrypt engine round loop) | met: +0.090 ns (the same loop) | sign-off `slack` |
 | APB clock | 50 MHz | met | met | sign-off `slack` |
 | Scan shift | 25 MHz | met: worst setup slack +5.281 ns | met: +5.281 ns | sign-off `slack` |
-| Hold, every corner and mode | met | met: worst +0.053 ns, fast corner | met: +0.055 ns, fast corner | sign-off `slack` |
+| Hold, every corner and mode | met | met: worst +0.053 ns, fast corner | met: +0.057 ns, fast corner | sign-off `slack` |
 | Crossings and asynchronous resets | 7.0 ns | met | met | sign-off `slack`, `crossings` |
 | Hit latency, AR to first R beat | 5 cycles | 4 | 4 | bench `latency` |
 | Miss latency, last ciphertext beat to R | 14 cycles | 13 | 13 | bench `latency` |
 | Sustained sequential misses | 22 cycles per line | 22.0 | 22.0 | bench `workload` |
 | Outline | 1.6:1, long edge north, 52% | 2116.80 x 1323.00 um (1.600), 52.2% at the floorplan, 59.5% placed | the same outline, 59.7% placed | sign-off `goals`, own count |
-| Size (an estimate) | about 32,000 placed cells | 51,955 placed, 40,669 synthesized logic cells and flops (doc/plan.rst, Planned size) | 52,279 placed | sign-off `size`, `placement` |
+| Size (an estimate) | about 32,000 placed cells | 51,955 placed, 40,669 synthesized logic cells and flops (doc/plan.rst, Planned size) | 52,282 placed | sign-off `size`, `placement` |
 | Static IR drop, fed at assumed chip straps | 3% per rail | 0.13% (1.6 mV, VSS) at assumed 100 um TopMetal2 straps (doc/integration.rst) | 0.13% (1.6 mV) | sign-off `ir` |
 | Power at the workload | none | 44.3 mW at 140 MHz, typical corner, of which the clock 9.6 mW | 44.6 mW, of which the clock 9.65 mW | sign-off `power` |
 | Testbench, coverage, mutants | pass, 90% lines and branches | 14 of 14 bench items, lines 99.2%, branches 98.7%, mutants 29 of 30 and 20 of 20 | 16 of 16 bench items, lines 99.2%, branches 98.7%, mutants 96.7% and 100% | sign-off `bench`, `coverage`, `mutants` |
-| ECO size | at most 400 cells added or moved | | 323 added, 0 moved (1 tie cell removed, 0 resized, 1,421 nets rerouted) | sign-off `frozen`, `goals` |
-| ECO slack into the engine's output register | none (the plan keeps 0.4 ns for the ECO) | +0.959 ns | +0.632 ns with the 128 selects | own `eco-timing` on sign-off's parasitics |
+| ECO size | at most 400 cells added or moved | | 323 added, 0 moved (1 tie cell removed, 0 resized, 966 nets rerouted) | sign-off `frozen`, `goals` |
+| ECO slack into the engine's output register | none (the plan keeps 0.4 ns for the ECO) | +0.959 ns | +0.686 ns with the 128 selects | own `eco-timing` on sign-off's parasitics |
 
 `SBOX_COLUMNS` is 16 rather than 8 because at 8 an isolated sequential miss from a 200 MB/s flash misses the
 14-cycle latency (doc/design_review.rst, case S4). The planned size is corrected in doc/plan.rst.
@@ -57,18 +56,18 @@ layout, DRC with the kit's deck, LVS, IR drop and power) and the project's own c
 nine chains, four-state reset, nothing on TopMetal2, free slots on the clock leaves of the ECO, clock figures).
 The ECO reserve, the setup slack into the engine's output register, is +0.959 ns against the plan's 0.4 ns.
 
-Closed in run R14 for the ECO revision: every sign-off check, with the base's ports, pins, pin order, outline
-and clock tree frozen, and its scan shift and four-state reset on the ECO's netlist. Its patch adds 323 cells
-and moves none, and its routing of the changed nets ends without a router violation. Its hand-off views were
-written and read back.
+Closed in run R16 for the ECO revision: every sign-off check, with the base's ports, pins, pin order, outline
+and clock tree frozen, its scan shift and four-state reset on the ECO's netlist, and the project's check that
+every clock net keeps the base's wiring (1,326 nets, and 7 leaves routed again for their new flops). Its patch
+adds 323 cells and moves none, and its routing ends without a router violation. Its hand-off views were written
+and read back.
 
 Open, or met only in part:
 
-- The ECO's routing gives 246 of the clock tree's 1,333 nets other wiring than in the base, though their cells
-  and pins stay, so the project's `check-clock-wiring` fails on the ECO revision. The router rips up and
-  reroutes clock nets beside the nets it routes, and the ECO's timing is signed off with that wiring. Holding
-  the frozen clock nets as special wiring while the patch routes stalled the router at 77 violations and
-  crashed its database write (runs/r14_eco_signoff.rst), so no way to keep the clock wiring is in the flow yet.
+- The ECO's routing holds the clock nets as fixed wiring, which the router reads without the trunks'
+  double-spacing rule. 259 segments of rerouted signal nets lie closer to a trunk than the rule's 0.42 um,
+  though at least the layer's spacing (runs/r16_held_clock_wiring.rst). Sign-off times the ECO with that
+  wiring's extracted coupling.
 - The clock skew over the core registers is 0.289 ns at the slow corner, above the 0.2 ns that the plan aims
   at. It is not a limit of the specification, and sign-off's clock checks pass.
 - The SRAMs are clocked 0.652 ns ahead of the registers. Balanced read and write slack would need 0.112 ns
@@ -84,15 +83,18 @@ The limits in signoff/ are the specification's, and none is relaxed.
 
 ## Release
 
-Release 1.0 is commit e4aab17 (design and flow; later commits change only documents, runs/ and signoff/pending).
-Run R15 ran `make signoff` on a fresh clone of it with an empty build folder: it built both revisions, and both
-gave SIGNOFF PASS with figures equal to runs/signoff.csv. Run R14 ran `signoff run --release` on both
+Release 1.0 is commit e4aab17. Run R15 ran `make signoff` on a fresh clone of it with an empty build folder: it
+built both revisions, and both gave SIGNOFF PASS with the figures that runs/signoff.csv then held (the ECO
+revision's rows of R14, which R16 has since replaced). Run R14 ran `signoff run --release` on both
 configurations, with the locked limits compared, on layouts that R15 rebuilt exactly, and both gave SIGNOFF
 PASS. For a design of over 10,000 cells the release DRC leaves out the kit's extra rules, which the recorded
 runs ran and passed. Both revisions' hand-off views were written and read back (READBACK PASS).
 
-One item stays open in the release: the ECO revision's own clock-wiring check fails (246 rerouted clock nets,
-signoff/pending row `eco-clock-wiring`), so `make signoff` ends with an error for that check alone.
+Release 1.0 has one open item: the ECO revision's own clock-wiring check fails there, because its routing gave
+246 clock nets other wiring than the base's. Commit 2b38e29 closes it. The ECO's routing now holds the clock
+wiring, run R16 signed the ECO revision off again on that layout, and its clock-wiring check passes. The base
+revision is unchanged. A `make signoff` from a clean checkout of 2b38e29 has not been run yet, so the release
+stays at 1.0 until one has.
 
 ## RTL freeze
 
