@@ -13,8 +13,9 @@ or 8 threads. Trials A to R16b started from the R14 patch (7_1_patch.odb). R16c 
 Holding every net
 -----------------
 
-The first two trials held the wiring of every net that the patch had not changed, clock and signal alike, and
-routed only the 669 changed nets:
+Trials A and C held the wiring of every net that the patch had not changed, clock and signal alike, and routed
+only the 669 changed nets. Trial B left free the 4,420 signal nets with wiring within 1 um of a changed net's
+pin:
 
 .. list-table::
    :header-rows: 1
@@ -25,12 +26,16 @@ routed only the 669 changed nets:
    * - A
      - a fresh global route in the DEF session
      - 8,058, 2,510, 2,346, 832, 684, 645, ... 545 after 30 iterations
+   * - B
+     - a fresh global route of the 5,081 free nets
+     - 38,943 in the first iteration, stopped
    * - C
      - the patch's incremental global route (``write_guides``, ``read_guides``)
      - 2,555, 1,066, 976, 660, 616, 601, stopped
 
-In A the global router did not count the held wiring as used, so its guides ran through full gcells. In both,
-490 of A's 536 final markers were shorts between a changed net and held wiring. With every neighbour fixed, the
+In A and B the global router did not count the held wiring as used (its Metal2 resource was the same as with
+nothing held), so its guides ran through full gcells. 490 of A's 536 final markers were shorts between a changed
+net and held wiring. With every neighbour fixed, the
 changed nets find no room, so the signal nets must stay free to move.
 
 Why held clock wiring stalled the router
@@ -66,7 +71,10 @@ R16a: clock nets held, segments shortened without direction
 -----------------------------------------------------------
 
 The route stage on 8 threads held 1,326 clock nets (the other 7 are leaves that take new flops and are routed
-again) and 16 signal nets that carried the 17 markers::
+again). Its first version also held the 16 signal nets that carried the 17 markers and required no marker before
+routing, and it stopped there (``held_route: 17 markers on the held wiring before routing``), since the router's
+check also counts markers between two held nets. The second version still held them but let the markers stand,
+and routed::
 
     3,755, 782, 817, 62, 42, 40, 40, 40, 40, 40, 40, 40, 42, 23, 23, 23, ... violations
     antenna rounds: two repairs, each with a full routing pass; 69 violations at the end
@@ -85,7 +93,7 @@ on Metal2 in five iterations and kept them::
 
     3,706, 761, 772, 39, 23, 23, 23, 23 violations (stopped)
 
-The 23 shorts of R16a's router report lie at twelve pins, each of a new cell: ``eco_select_203/S``,
+The Metal2 shorts of R16a's last router report lie at twelve pins, each of a new cell: ``eco_select_203/S``,
 ``eco_cell_509/A``, ``eco_select_321/A0``, ``eco_select_431/S``, ``eco_cell_455/A``, ``eco_inverter_349/A``,
 ``eco_select_239/X``, ``eco_select_103/X``, ``eco_cell_10/C``, ``eco_cell_12/B``, ``eco_select_57/A1`` and
 ``eco_select_305/A0``. Each sits under a clock net's Metal2 wire, mostly on the leaves of the engine's output
