@@ -12,6 +12,7 @@ FIGURES_DB ?= build/yarra_xip/6_final.odb
 FEED_DB ?= build/yarra_xip/6_final.odb
 WIRING_DB ?= build/eco/yarra_xip/6_eco.odb
 WIRING_BASE_DB ?= build/yarra_xip/6_final.odb
+SPACING_DB ?= build/yarra_xip/6_final.odb
 FEED_PITCH ?= 100
 FEED_TOML ?= $(LAYOUT_OUT)/feed_points.toml
 # Parasitics for the clock figures, one file per corner; empty means placement estimates
@@ -26,7 +27,7 @@ LAYOUT_OPENROAD = openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 layout_db = FLOW_BUILD=$(abspath $(dir $(1))) LAYOUT_DB=$(notdir $(1))
 
 .PHONY: check-layout check-topmetal2 check-leaves clock-figures feed-points check-clock-wiring \
-  check-layout-selftest
+  check-layout-selftest trunk-spacing
 
 check-layout: check-topmetal2 check-leaves clock-figures feed-points
 
@@ -62,6 +63,14 @@ check-clock-wiring:
 	@$(LAYOUT_ENV) WIRING_DB=$(abspath $(WIRING_DB)) WIRING_BASE_DB=$(abspath $(WIRING_BASE_DB)) \
 	  $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/clock_wiring.tcl > $(LAYOUT_OUT)/clock_wiring.log 2>&1; \
 	  status=$$?; grep -v -E '^\[(INFO|WARNING)' $(LAYOUT_OUT)/clock_wiring.log; exit $$status
+
+# A figure, not a check: segments of other nets closer to a clock trunk than
+# the trunk's own spacing rule
+trunk-spacing:
+	@mkdir -p $(LAYOUT_OUT)
+	@$(LAYOUT_ENV) SPACING_DB=$(abspath $(SPACING_DB)) SPACING_TSV=$(abspath $(LAYOUT_OUT))/trunk_spacing_$(notdir $(basename $(SPACING_DB))).tsv \
+	  $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/trunk_spacing.tcl > $(LAYOUT_OUT)/trunk_spacing_$(notdir $(basename $(SPACING_DB))).log 2>&1; \
+	  status=$$?; grep -v -E '^\[(INFO|WARNING)' $(LAYOUT_OUT)/trunk_spacing_$(notdir $(basename $(SPACING_DB))).log; exit $$status
 
 feed-points:
 	@mkdir -p $(dir $(FEED_TOML))
@@ -102,6 +111,7 @@ check-layout-selftest:
 	$(call must_fail,figures_no_tree,no clock tree,$(SELFTEST_MAKE) clock-figures FIGURES_DB=$(SELFTEST_PLACED))
 	$(call must_fail,figures_no_spef,cannot read file,$(SELFTEST_MAKE) clock-figures FIGURES_DB=$(LEAVES_DB) FIGURES_SPEF_FAST=$(SELFTEST_OUT)/missing.spef)
 	$(call must_fail,feed_points_no_grid,has no net VDD,$(SELFTEST_MAKE) feed-points FEED_DB=$(SELFTEST_FLOORPLAN) FEED_TOML=$(SELFTEST_OUT)/feed_points.toml)
+	$(call must_fail,spacing_no_rule,has a non-default rule,$(SELFTEST_MAKE) trunk-spacing SPACING_DB=$(SELFTEST_PLACED))
 	WIRING_BASE_DB=$(abspath $(WIRING_BASE_DB)) SELFTEST_DB=$(abspath $(SELFTEST_OUT))/wiring_cut.odb \
 	  $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/selftest_wiring.tcl > $(SELFTEST_OUT)/wiring_cut_build.log 2>&1
 	$(call must_fail,wiring_cut,^FAIL: 1 clock nets differ,$(SELFTEST_MAKE) check-clock-wiring WIRING_DB=$(SELFTEST_OUT)/wiring_cut.odb)
