@@ -7,10 +7,10 @@ or west edge, the supplies are TopMetal1 stripes, and everything on TopMetal2 be
 ports and registers do is specified in the interface document. Measured figures below name the run that
 measured them, and the record of that run has the detail.
 
-The base revision passed sign-off in run R11. Run R12 built it again from a fresh clone with an empty build
-folder and passed sign-off with the same figures, run R13 passed the release bars on that layout, and the base
-views come from it. The ECO revision is built on that base by the same flow, and run R16 signed it off and
-wrote its views (see ECO revision below).
+Run R17 built both revisions from a fresh clone with an empty build folder and signed both off, and the views
+of release 1.1 come from that build. The ECO revision is built on the base's routed database by the same flow
+(see ECO revision below). Both layouts equal those of the earlier runs R12 (base) and R16 (ECO) in every
+recorded figure.
 
 Outline and pins
 ----------------
@@ -359,9 +359,9 @@ folder.
    * - ``yarra_xip.func.sdc``, ``yarra_xip.shift.sdc``
      - constraints of each mode, written out with the clock tree built
 
-The base revision's views are written from ``build/yarra_xip/6_final.odb`` and its GDS, which hold the layout of
-run R12. The ECO revision's views come from ``build/eco/yarra_xip/6_eco.odb`` of run R16,
-which ``make eco-gds`` builds on the base's routed database. Where that database is missing, ``make handoff``
+The base revision's views are written from ``build/yarra_xip/6_final.odb`` and its GDS, and the ECO revision's
+from ``build/eco/yarra_xip/6_eco.odb``, which ``make eco-gds`` builds on the base's routed database. The views
+of release 1.1 come from the build of run R17. Where that database is missing, ``make handoff``
 stops at the revision with a message naming the file.
 
 Some figures in the views are estimates, and the timing models leave some things out:
@@ -404,11 +404,11 @@ Its seven new flops (PLAIN_BOOT and its read-back flop on ``clk_apb``, the core'
 each of the four fill-buffer entries on ``clk_core``) hang on existing clock leaves and join existing scan
 chains of their own clock. Chain 8 therefore has two flops more than in the base, and the ``clk_core`` chains
 five more between them. The ECO revision has its own sign-off configuration with the same locked limits, and
-run R16 signed it off on a routed database that the flow rebuilds with ``make eco-gds``.
+run R17 signed it off on a routed database that the flow rebuilt with ``make eco-gds``.
 
 Two things differ for the chip beyond the register. Port ``apb_pwdata[2]`` drives two input buffers in the ECO
 revision, because the port's own buffer already drove the fanout limit of eight loads when the new logic needed
 the bit. Its pin capacitance is therefore one buffer input higher, as the ECO revision's Liberty models show.
 The clock tree's cells, pins and wiring are frozen. The ECO's routing holds the wiring of every clock net as the
-base has it, and only the seven leaves that take the new flops are routed again (run R16). Signal wiring near
+base has it, and only the seven leaves that take the new flops are routed again (runs R16 and R17). Signal wiring near
 the patch is routed again as well, so chip timing must use the ECO revision's SPEF and models, not the base's.

@@ -168,3 +168,13 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - 0
      - 52,282 (ECO)
      - 59.7% (ECO)
+   * - R17 make signoff for both revisions from a fresh clone, release bars (r17_clean_make_signoff.rst)
+     - 95d8367
+     - both: GDS and whole sign-off run (SIGNOFF PASS); own checks pass, clock wiring included; release bars pass
+     - +0.109 (base), +0.090 (ECO)
+     - 0
+     - +0.053 (base), +0.057 (ECO)
+     - 0
+     - 0
+     - 51,955 (base), 52,282 (ECO)
+     - 59.5% (base), 59.7% (ECO)

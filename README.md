@@ -9,26 +9,24 @@ on IHP SG13G2 at 140 MHz.
 
 ![Placed layout, cells coloured by unit](doc/layout.png)
 
-The picture shows the routed base layout of run R12 (a fresh clone of commit 2d51182, built from an empty build
+The picture shows the routed base layout of run R17 (a fresh clone of commit 95d8367, built from an empty build
 folder): decrypt engine red, fill buffers blue, tweak encryptor green, AXI read unit orange, cache control
 purple, APB grey, logic shared between units yellow, SRAM macros light grey.
 
-**Status: both revisions pass sign-off, and the project's own checks pass on both.** Run R12 built the base
-revision from a fresh clone of commit 2d51182 with an empty build folder, and `signoff run
-signoff/yarra_xip.toml --record` gave SIGNOFF PASS, with the project's own checks passing. Run R16 built the ECO
-revision on that base with commit 2b38e29, whose routing holds the frozen clock wiring, and `signoff run
-signoff/yarra_xip_eco.toml --record` gave SIGNOFF PASS, with its scan shift, four-state reset and clock-wiring
-checks passing. Release 1.0 (commit e4aab17, run R15) predates that routing (see Release).
+**Status: both revisions are signed off, and the project's own checks pass on both.** Run R17 ran `make signoff`
+on a fresh clone of commit 95d8367 with an empty build folder. It built the base revision and the ECO revision,
+whose routing holds the frozen clock wiring, and both gave SIGNOFF PASS, with the scan shift, four-state reset,
+layout and clock-wiring checks passing. Release 1.1 is that commit (see Release).
 
 ## Targets and results
 
-Base figures come from run R12 (commit 2d51182, a fresh clone with an empty build folder) and ECO figures from
-run R16 (commit 2b38e29, on R12's base database), unless the source column says otherwise. Timing is
-sign-off's: extracted parasitics, 5% OCV, slow, typical and fast corners, each mode alone. Every figure that
-sign-off records for the base equals that of run R11 (commit 438e509, the same design and flow), so
-runs/signoff.csv did not change in R12 (runs/r12_clean_clone_eco_route.rst, runs/r16_held_clock_wiring.rst).
+All figures come from run R17 (commit 95d8367, a fresh clone with an empty build folder), unless the source
+column says otherwise. Timing is sign-off's: extracted parasitics, 5% OCV, slow, typical and fast corners, each
+mode alone. Every figure that sign-off records equals that of the earlier runs of the same design and flow (R11
+and R12 for the base, R16 for the ECO), so runs/signoff.csv did not change in R17
+(runs/r17_clean_make_signoff.rst).
 
-| Target | Limit | Base (R12) | ECO (R16) | Source |
+| Target | Limit | Base (R17) | ECO (R17) | Source |
 |---|---|---|---|---|
 | Core clock, slow corner | 140 MHz (7.142 ns) | met: worst setup slack +0.109 ns (decrypt engine round loop) | met: +0.090 ns (the same loop) | sign-off `slack` |
 | APB clock | 50 MHz | met | met | sign-off `slack` |
@@ -51,23 +49,24 @@ runs/signoff.csv did not change in R12 (runs/r12_clean_clone_eco_route.rst, runs
 
 ## What is closed and what is open
 
-Closed in run R12 for the base revision, from a clean checkout: every sign-off check (function, logic, timing,
+Closed in run R17 for the base revision, from a clean checkout: every sign-off check (function, logic, timing,
 layout, DRC with the kit's deck, LVS, IR drop and power) and the project's own checks (scan shift through all
 nine chains, four-state reset, nothing on TopMetal2, free slots on the clock leaves of the ECO, clock figures).
 The ECO reserve, the setup slack into the engine's output register, is +0.959 ns against the plan's 0.4 ns.
 
-Closed in run R16 for the ECO revision: every sign-off check, with the base's ports, pins, pin order, outline
+Closed in run R17 for the ECO revision, in the same run: every sign-off check, with the base's ports, pins, pin order, outline
 and clock tree frozen, its scan shift and four-state reset on the ECO's netlist, and the project's check that
 every clock net keeps the base's wiring (1,326 nets, and 7 leaves routed again for their new flops). Its patch
-adds 323 cells and moves none, and its routing ends without a router violation. Its hand-off views were written
-and read back.
+adds 323 cells and moves none, and its routing ends without a router violation. Both revisions' hand-off views
+were written and read back.
 
 Open, or met only in part:
 
-- The ECO's routing holds the clock nets as fixed wiring, which the router reads without the trunks'
-  double-spacing rule. 259 segments of rerouted signal nets lie closer to a trunk than the rule's 0.42 um,
-  though at least the layer's spacing (runs/r16_held_clock_wiring.rst). Sign-off times the ECO with that
-  wiring's extracted coupling.
+- The clock trunks carry a double-spacing rule (0.42 um), which the router does not keep everywhere. In run
+  R17, 158 wire segments of other nets lie closer to a trunk than that in the base, all on Metal2, and 416 in
+  the ECO, whose routing holds the clock nets as fixed wiring without the rule (`make trunk-spacing`,
+  runs/r17_clean_make_signoff.rst). Each keeps at least the layer's spacing, and sign-off times both revisions
+  with their extracted coupling.
 - The clock skew over the core registers is 0.289 ns at the slow corner, above the 0.2 ns that the plan aims
   at. It is not a limit of the specification, and sign-off's clock checks pass.
 - The SRAMs are clocked 0.652 ns ahead of the registers. Balanced read and write slack would need 0.112 ns
@@ -83,18 +82,22 @@ The limits in signoff/ are the specification's, and none is relaxed.
 
 ## Release
 
-Release 1.0 is commit e4aab17. Run R15 ran `make signoff` on a fresh clone of it with an empty build folder: it
-built both revisions, and both gave SIGNOFF PASS with the figures that runs/signoff.csv then held (the ECO
-revision's rows of R14, which R16 has since replaced). Run R14 ran `signoff run --release` on both
-configurations, with the locked limits compared, on layouts that R15 rebuilt exactly, and both gave SIGNOFF
-PASS. For a design of over 10,000 cells the release DRC leaves out the kit's extra rules, which the recorded
-runs ran and passed. Both revisions' hand-off views were written and read back (READBACK PASS).
+| Release | Commit | Run | Base | ECO | Open items |
+|---|---|---|---|---|---|
+| 1.1 | 95d8367 | R17 (`make signoff`, fresh clone, empty build folder) | SIGNOFF PASS, release bars PASS | SIGNOFF PASS, release bars PASS | none that sign-off or the own checks fail |
+| 1.0 | e4aab17 | R15 | SIGNOFF PASS, release bars PASS (R14) | SIGNOFF PASS, release bars PASS (R14) | the ECO's clock-wiring check |
 
-Release 1.0 has one open item: the ECO revision's own clock-wiring check fails there, because its routing gave
-246 clock nets other wiring than the base's. Commit 2b38e29 closes it. The ECO's routing now holds the clock
-wiring, run R16 signed the ECO revision off again on that layout, and its clock-wiring check passes. The base
-revision is unchanged. A `make signoff` from a clean checkout of 2b38e29 has not been run yet, so the release
-stays at 1.0 until one has.
+Release 1.1 is commit 95d8367. Run R17 ran `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of it with an
+empty build folder. It built both revisions, both gave SIGNOFF PASS with the figures in runs/signoff.csv, and
+the project's own checks passed, the ECO's clock-wiring check among them. `signoff run --release` ran on both
+configurations from the main checkout, with the locked limits compared, on layouts that R17 rebuilt with equal
+figures, and both gave SIGNOFF PASS. For a design of over 10,000 cells the release DRC leaves out the kit's
+extra rules, which the recorded runs ran and passed. Both revisions' hand-off views were written and read back
+(READBACK PASS). Later commits change only documents, runs/ and the trunk-spacing figure.
+
+Release 1.0 (commit e4aab17, run R15) failed the ECO revision's own clock-wiring check, because its routing gave
+246 clock nets other wiring than the base's. Release 1.1 closes it with routing that holds the clock wiring.
+The items under "Open, or met only in part" above stand for both releases.
 
 ## RTL freeze
 
@@ -122,6 +125,7 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (De
 | `make signoff` | `make gds`, the whole `signoff run` and the own checks while the ECO revision is built on eight more cores, then the ECO revision's sign-off and its gate-level checks |
 | `make own-checks` | scan shift, four-state reset, TopMetal2, clock leaves and clock figures on the built layout |
 | `make picture` | the layout picture |
+| `make trunk-spacing` | the count of wire segments closer to a clock trunk than its spacing rule (`SPACING_DB` names the database) |
 | `make handoff` | the hand-off views of both revisions into build/handoff/, read back once |
 | `make eco-bench` | the ECO revision's testbench on the patched sources (`make eco-src` writes them) |
 | `make eco-gds` | the ECO revision: its synthesis, the patch of the routed base database, routing and GDS |
