@@ -13,6 +13,7 @@ FEED_DB ?= build/yarra_xip/6_final.odb
 WIRING_DB ?= build/eco/yarra_xip/6_eco.odb
 WIRING_BASE_DB ?= build/yarra_xip/6_final.odb
 SPACING_DB ?= build/yarra_xip/6_final.odb
+DENSITY_GDS ?= build/yarra_xip/6_final.gds
 FEED_PITCH ?= 100
 FEED_TOML ?= $(LAYOUT_OUT)/feed_points.toml
 # Parasitics for the clock figures, one file per corner; empty means placement estimates
@@ -27,7 +28,7 @@ LAYOUT_OPENROAD = openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 layout_db = FLOW_BUILD=$(abspath $(dir $(1))) LAYOUT_DB=$(notdir $(1))
 
 .PHONY: check-layout check-topmetal2 check-leaves clock-figures feed-points check-clock-wiring \
-  check-layout-selftest trunk-spacing
+  check-layout-selftest trunk-spacing density
 
 check-layout: check-topmetal2 check-leaves clock-figures feed-points
 
@@ -72,6 +73,16 @@ trunk-spacing:
 	  $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/trunk_spacing.tcl > $(LAYOUT_OUT)/trunk_spacing_$(notdir $(basename $(SPACING_DB))).log 2>&1; \
 	  status=$$?; grep -v -E '^\[(INFO|WARNING)' $(LAYOUT_OUT)/trunk_spacing_$(notdir $(basename $(SPACING_DB))).log; exit $$status
 
+# A figure, not a check: each layer's density by the kit's density rules,
+# which the block without fill is not meant to meet
+DENSITY_NAME = density_$(notdir $(basename $(DENSITY_GDS)))
+
+density:
+	@mkdir -p $(LAYOUT_OUT)
+	@$(LAYOUT_PYTHON) $(LAYOUT_CHECKS)/density.py $(DENSITY_GDS) --run-dir $(LAYOUT_OUT)/$(DENSITY_NAME) \
+	  --tsv $(LAYOUT_OUT)/$(DENSITY_NAME).tsv --threads $(LAYOUT_THREADS) > $(LAYOUT_OUT)/$(DENSITY_NAME).log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|layer|Activ|GatPoly|Metal|TopMetal|Density)' $(LAYOUT_OUT)/$(DENSITY_NAME).log; exit $$status
+
 feed-points:
 	@mkdir -p $(dir $(FEED_TOML))
 	openroad -python -no_splash -threads 1 $(LAYOUT_CHECKS)/feed_points.py $(FEED_DB) $(FEED_TOML) --pitch $(FEED_PITCH)
@@ -111,6 +122,7 @@ check-layout-selftest:
 	$(call must_fail,figures_no_tree,no clock tree,$(SELFTEST_MAKE) clock-figures FIGURES_DB=$(SELFTEST_PLACED))
 	$(call must_fail,figures_no_spef,cannot read file,$(SELFTEST_MAKE) clock-figures FIGURES_DB=$(LEAVES_DB) FIGURES_SPEF_FAST=$(SELFTEST_OUT)/missing.spef)
 	$(call must_fail,feed_points_no_grid,has no net VDD,$(SELFTEST_MAKE) feed-points FEED_DB=$(SELFTEST_FLOORPLAN) FEED_TOML=$(SELFTEST_OUT)/feed_points.toml)
+	$(call must_fail,density_missing,^FAIL: .* does not exist,$(SELFTEST_MAKE) density DENSITY_GDS=$(SELFTEST_OUT)/missing.gds)
 	$(call must_fail,spacing_no_rule,has a non-default rule,$(SELFTEST_MAKE) trunk-spacing SPACING_DB=$(SELFTEST_PLACED))
 	WIRING_BASE_DB=$(abspath $(WIRING_BASE_DB)) SELFTEST_DB=$(abspath $(SELFTEST_OUT))/wiring_cut.odb \
 	  $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/selftest_wiring.tcl > $(SELFTEST_OUT)/wiring_cut_build.log 2>&1

@@ -102,9 +102,9 @@ close $file
 puts "Held session: $held_drc router violations"
 
 # Spacing to the clock trunks
-# The held session read the trunks' double-spacing rule nowhere, so a
-# rerouted segment may lie as close to a trunk as the layer allows. The
-# segments closer than the rule's spacing are counted.
+# The held session keeps the trunks' double spacing above Metal2 only, so a
+# rerouted segment on Metal2 may lie as close to a trunk as the layer allows.
+# The segments closer than the rule's spacing are counted.
 set tech [ord::get_db_tech]
 set grid 10000
 set trunks {}
