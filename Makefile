@@ -22,6 +22,7 @@ ci: test-model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j $(THREADS)
 	$(MAKE) eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco -j $(THREADS)
+	$(MAKE) mutant-proof mutant-proof-selftest
 	$(MAKE) check_place check_floorplan
 	signoff run $(SIGNOFF_CONFIG) --early build/yarra_xip/3_place.odb --out build/signoff/ci_early
 

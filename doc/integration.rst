@@ -130,8 +130,57 @@ TopMetal2 and can't check this itself, so the chip measures it on its own layout
 
 Two checks are left to the chip. The LEF carries no antenna figures for the pins, so the chip's antenna check
 can't count the block's gates on a net that crosses its edge, and such nets must be protected on the chip's side.
-The sign-off's DRC of the block did not check density (run R11), so the chip's density check is the first to cover the block's
-layers.
+
+The block carries no metal fill, and the sign-off's DRC leaves out the density rules. The kit's density rules,
+run on the base GDS of run R17 with ``make density``, find every layer below its minimum and none above its
+maximum, so the chip's fill must cover the block's outline as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit's range
+     - 800 x 800 um windows below 25%
+   * - Activ
+     - 30.7%
+     - 35% to 55%
+     -
+   * - GatPoly
+     - 19.5%
+     - at least 15%
+     -
+   * - Metal1
+     - 26.8%
+     - 35% to 60%
+     - 3
+   * - Metal2
+     - 17.6%
+     - 35% to 60%
+     - 15
+   * - Metal3
+     - 22.9%
+     - 35% to 60%
+     - 9
+   * - Metal4
+     - 17.0%
+     - 35% to 60%
+     - 12
+   * - Metal5
+     - 14.0%
+     - 35% to 60%
+     - 15
+   * - TopMetal1
+     - 5.6%
+     - 25% to 70%
+     -
+   * - TopMetal2
+     - 0% (the chip's)
+     - 25% to 70%
+     -
+
+Fill over the block adds capacitance that the block's sign-off did not include, so chip timing across the block
+must use parasitics extracted with the fill in place.
 
 Clocks
 ------

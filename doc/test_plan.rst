@@ -309,7 +309,8 @@ The surviving mutant
 ~~~~~~~~~~~~~~~~~~~~
 
 The one survivor holds ``split_block_mask[2]`` in ``axi_read`` at 1 on the hold path of its ``split_load`` mux.
-We have argued that it changes no port, but we have not proved it, and no formal proof was run.
+It changes two output bits of ``axi_read`` but nothing that any logic reads, and ``make mutant-proof`` proves
+this for every input sequence after a reset (``checks/formal``).
 
 The bit is still loaded correctly with each burst. The mutant turns it to 1 at the first clock edge without a
 load, and it stays 1 until the next burst is loaded. Its only reader is ``segment_mask`` for WRAP bursts, which
@@ -322,10 +323,41 @@ bit from the start offset. For each kind of burst:
   both masks, so ``step_offset()`` takes them from the start offset at every step. The word index is therefore
   unchanged, and so are every read address and every returned word.
 * INCR and FIXED bursts do not use the mask.
-* A WRAP of an unsupported length is resolved as ERROR when it is queued and returns SLVERR beats with zero data.
+* A WRAP of an unsupported length is resolved as ERROR and returns SLVERR beats with zero data. Its mask does
+  change, so the word that the head segment points at (``head_word``) can differ, and with it the word selects
+  ``beat_read_word`` and ``entry_read_word``. For example, a WRAP of 253 beats of 4 bytes that waits one cycle
+  for a free slot gets the mask 0b10111 instead of 0b10011, and while its beats are sent ``head_word`` reads 3
+  where the original reads 1. No beat of an ERROR segment reads the cache or a fill buffer entry, so neither
+  select is used.
 
-The beat count, RLAST, RID and RRESP do not depend on the mask. No port changes, and the narrow WRAP bursts of
-the random runs pass with the mutant in place.
+The proof has three parts, and the first two run with SymbiYosys by k-induction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - What is proved
+   * - ``axi_read`` miter
+     - The original and the mutant, on the same free inputs, give equal values on every output in every cycle,
+       except ``beat_read_word`` while ``beat_read_valid`` is low and ``entry_read_word``. The fill buffer's
+       read is modelled as a table both copies share, so a copy that selects another word reads a free value.
+       The induction holds with lemmas on the state of both copies, each proved with the rest.
+   * - ``cache_ctrl`` miter
+     - Two copies of ``cache_ctrl``, one of them given a free ``beat_read_word`` in every cycle without
+       ``beat_read_valid``, keep equal state and ports.
+   * - Structural check
+     - In the top level, ``beat_read_word`` is read only by ``cache_ctrl``, the entry word select only by
+       ``fill_buffer``, where it reaches only ``entry_read_data`` through logic, and ``entry_read_data`` only by
+       ``axi_read``.
+   * - Self-test
+     - ``make mutant-proof-selftest`` gives counterexamples for ``split_block_mask[3]`` and ``[5]`` held the same
+       way, and for a ``cache_ctrl`` that reads a free beat word in every cycle.
+
+No input rule is assumed. The step from the three parts to the top-level ports is argued, not a single proof of
+the whole top, and the proof reads the RTL, not the netlist. The mutant is made by ``checks/formal/mutate.py``
+as a text edit that gives the same mux input a constant 1, so it is equivalent to the sign-off tool's mutant but
+not taken from it. The ``cache_ctrl`` part uses the testbench's model of the clock gate cell.
 
 Gate-level and layout checks
 ----------------------------
@@ -454,9 +486,9 @@ line's latest fill, so one-shot errors are used only in directed sequences. FIXE
 are not exercised.
 
 The bench does not exercise scan. Shift is checked at gate level, but capture is not checked by any test. The
-surviving mutant is argued above, not proved. The four-state check keeps every input idle, so the SRAMs are
-never read, and the kit's SRAM model ignores X on MEN and WEN. An X on a macro's enable would therefore not be
-seen.
+surviving mutant is proved above to change no port that is read, with one step argued. The four-state check
+keeps every input idle, so the SRAMs are never read, and the kit's SRAM model ignores X on MEN and WEN. An X
+on a macro's enable would therefore not be seen.
 
 ECO revision
 ------------

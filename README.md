@@ -71,12 +71,17 @@ Open, or met only in part:
   at. It is not a limit of the specification, and sign-off's clock checks pass.
 - The SRAMs are clocked 0.652 ns ahead of the registers. Balanced read and write slack would need 0.112 ns
   (read +1.447 ns, write +0.367 ns). Both sides pass, and the tree is frozen for the ECO, so it stays.
-- The DRC deck ran without its density rules, so the chip's density check is the first on the block's layers.
-- The one surviving mutant is argued, not proved, to change no port. In a mutant draw with seed 8 the `resets`
-  run fails with no mutant switched on ("PREADY not low right after the APB reset was asserted"). The cause is
-  a race: the bench asserts the APB reset exactly on an APB clock edge, and in the netlist that the mutant
-  harness simulates, PREADY falls in the same time step as the bench's check (doc/test_plan.rst, Known miss).
-  The bench is not changed.
+- The block has no metal fill, and sign-off's DRC leaves out the density rules. The kit's density rules, run on
+  the base GDS of R17 (`make density`), find every layer below its minimum (Metal1 26.8%, Metal2 to Metal5 14.0%
+  to 22.9%, TopMetal1 5.6%) and none above its maximum, so the chip's fill must cover the block
+  (doc/integration.rst, Keep-outs).
+- The one surviving mutant changes two word selects inside the block, only while no logic reads them.
+  `make mutant-proof` proves this part by part, and the step from the parts to the block's ports is argued
+  (doc/test_plan.rst, The surviving mutant).
+- In a mutant draw with seed 8 the `resets` run fails with no mutant switched on ("PREADY not low right after the
+  APB reset was asserted"). The cause is a race: the bench asserts the APB reset exactly on an APB clock edge,
+  and in the netlist that the mutant harness simulates, PREADY falls in the same time step as the bench's check
+  (doc/test_plan.rst, Known miss). The bench is not changed.
 
 The limits in signoff/ are the specification's, and none is relaxed.
 
@@ -111,21 +116,23 @@ round loop was the worst setup class in run R7. The new engine was proved equiva
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off checks), OpenROAD with OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with
+`$FLOW_HOME`, Yosys with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with
 pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (Debian package).
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of every landing: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the ECO revision's `lock,design,bench`, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command of every landing: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the ECO revision's `lock,design,bench`, the proof of the surviving mutant with its self-test, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make bench` | the top-level testbench runs |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make gds` | every flow stage from synthesis to the GDS, into build/yarra_xip/: synthesis, floorplan, placement, scan stitching, clock trees, repair, global and detailed routing, the timing ECO on the routed database in functional and then in shift mode, fill (about two and a half hours on an empty build folder, most of it detailed routing) |
 | `make signoff` | `make gds`, the whole `signoff run` and the own checks while the ECO revision is built on eight more cores, then the ECO revision's sign-off and its gate-level checks |
+| `make mutant-proof` | the formal proof that the surviving mutant changes no port that is read (`make mutant-proof-selftest` shows it failing on two mutants that do) |
 | `make own-checks` | scan shift, four-state reset, TopMetal2, clock leaves and clock figures on the built layout |
 | `make picture` | the layout picture |
 | `make trunk-spacing` | the count of wire segments closer to a clock trunk than its spacing rule (`SPACING_DB` names the database) |
+| `make density` | each layer's density by the kit's density rules (`DENSITY_GDS` names the GDS) |
 | `make handoff` | the hand-off views of both revisions into build/handoff/, read back once |
 | `make eco-bench` | the ECO revision's testbench on the patched sources (`make eco-src` writes them) |
 | `make eco-gds` | the ECO revision: its synthesis, the patch of the routed base database, routing and GDS |
@@ -142,7 +149,7 @@ is reused where it still fits.
 | tb/ | the self-checking top-level testbench |
 | model/ | Python reference model and Murphi protocol models |
 | flow/ | constraints (flow/sdc), ORFS synthesis settings and the project's own OpenROAD stages |
-| checks/ | the project's own gate-level and layout checks |
+| checks/ | the project's own gate-level and layout checks, and the formal proof of the surviving mutant |
 | eco/ | the functional ECO: patches of the RTL, testbench, model and interface, and the scripts that patch the routed base database |
 | signoff/ | sign-off configuration, the locked limits, the IR feed points and the pending list |
 | doc/ | plan, interface, integration notes, design review, protocol models, test plan |
