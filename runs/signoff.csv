@@ -26,11 +26,11 @@ yarra_xip_eco,die_aspect_ratio,1.6
 yarra_xip_eco,eco_cells_changed,323
 yarra_xip_eco,excepted_endpoints,1572
 yarra_xip_eco,exceptions,8
-yarra_xip_eco,hold_slack_ns,0.057065
+yarra_xip_eco,hold_slack_ns,0.057268
 yarra_xip_eco,max_delays_ns,7
 yarra_xip_eco,period_ns,7.142
-yarra_xip_eco,power_mw,44.6302
-yarra_xip_eco,setup_slack_ns,0.090322
+yarra_xip_eco,power_mw,44.6212
+yarra_xip_eco,setup_slack_ns,0.068307
 yarra_xip_eco,synth_cells,85860
 yarra_xip_eco,timed_endpoints,30144
-yarra_xip_eco,wire_length_um,3.70699e+06
+yarra_xip_eco,wire_length_um,3.70711e+06
