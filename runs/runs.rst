@@ -178,3 +178,13 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - 0
      - 51,955 (base), 52,282 (ECO)
      - 59.5% (base), 59.7% (ECO)
+   * - R18 ECO routing that keeps the trunks' spacing above Metal2, make signoff on R17's base (r18_trunk_spacing_held.rst)
+     - 3a1c667
+     - both: whole sign-off run (SIGNOFF PASS), ECO rebuilt from its routing; own checks pass; release bars pass
+     - +0.109 (base), +0.068 (ECO)
+     - 0
+     - +0.053 (base), +0.057 (ECO)
+     - 0
+     - 0
+     - 51,955 (base), 52,282 (ECO)
+     - 59.5% (base), 59.7% (ECO)

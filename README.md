@@ -16,19 +16,21 @@ purple, APB grey, logic shared between units yellow, SRAM macros light grey.
 **Status: both revisions are signed off, and the project's own checks pass on both.** Run R17 ran `make signoff`
 on a fresh clone of commit 95d8367 with an empty build folder. It built the base revision and the ECO revision,
 whose routing holds the frozen clock wiring, and both gave SIGNOFF PASS, with the scan shift, four-state reset,
-layout and clock-wiring checks passing. Release 1.1 is that commit (see Release).
+layout and clock-wiring checks passing. Run R18 ran `make signoff` again on a fresh clone of commit 3a1c667,
+whose ECO routing also keeps the clock trunks' spacing above Metal2. It kept R17's base stages by the content of
+their inputs, rebuilt the ECO's routing, and both revisions again gave SIGNOFF PASS with every own check passing.
+Release 1.2 is that commit (see Release).
 
 ## Targets and results
 
-All figures come from run R17 (commit 95d8367, a fresh clone with an empty build folder), unless the source
-column says otherwise. Timing is sign-off's: extracted parasitics, 5% OCV, slow, typical and fast corners, each
-mode alone. Every figure that sign-off records equals that of the earlier runs of the same design and flow (R11
-and R12 for the base, R16 for the ECO), so runs/signoff.csv did not change in R17
-(runs/r17_clean_make_signoff.rst).
+The base revision's figures come from run R17 (commit 95d8367, a fresh clone with an empty build folder), and
+R18 kept that layout and repeated every figure. The ECO revision's come from run R18 (commit 3a1c667). Timing is
+sign-off's: extracted parasitics, 5% OCV, slow, typical and fast corners, each mode alone. runs/signoff.csv
+holds R18's recorded figures (runs/r17_clean_make_signoff.rst, runs/r18_trunk_spacing_held.rst).
 
-| Target | Limit | Base (R17) | ECO (R17) | Source |
+| Target | Limit | Base (R17) | ECO (R18) | Source |
 |---|---|---|---|---|
-| Core clock, slow corner | 140 MHz (7.142 ns) | met: worst setup slack +0.109 ns (decrypt engine round loop) | met: +0.090 ns (the same loop) | sign-off `slack` |
+| Core clock, slow corner | 140 MHz (7.142 ns) | met: worst setup slack +0.109 ns (decrypt engine round loop) | met: +0.068 ns (the same loop) | sign-off `slack` |
 | APB clock | 50 MHz | met | met | sign-off `slack` |
 | Scan shift | 25 MHz | met: worst setup slack +5.281 ns | met: +5.281 ns | sign-off `slack` |
 | Hold, every corner and mode | met | met: worst +0.053 ns, fast corner | met: +0.057 ns, fast corner | sign-off `slack` |
@@ -41,8 +43,8 @@ and R12 for the base, R16 for the ECO), so runs/signoff.csv did not change in R1
 | Static IR drop, fed at assumed chip straps | 3% per rail | 0.13% (1.6 mV, VSS) at assumed 100 um TopMetal2 straps (doc/integration.rst) | 0.13% (1.6 mV) | sign-off `ir` |
 | Power at the workload | none | 44.3 mW at 140 MHz, typical corner, of which the clock 9.6 mW | 44.6 mW, of which the clock 9.65 mW | sign-off `power` |
 | Testbench, coverage, mutants | pass, 90% lines and branches | 14 of 14 bench items, lines 99.2%, branches 98.7%, mutants 29 of 30 and 20 of 20 | 16 of 16 bench items, lines 99.2%, branches 98.7%, mutants 96.7% and 100% | sign-off `bench`, `coverage`, `mutants` |
-| ECO size | at most 400 cells added or moved | | 323 added, 0 moved (1 tie cell removed, 0 resized, 966 nets rerouted) | sign-off `frozen`, `goals` |
-| ECO slack into the engine's output register | none (the plan keeps 0.4 ns for the ECO) | +0.959 ns | +0.686 ns with the 128 selects | own `eco-timing` on sign-off's parasitics |
+| ECO size | at most 400 cells added or moved | | 323 added, 0 moved (1 tie cell removed, 0 resized, 992 nets rerouted) | sign-off `frozen`, `goals` |
+| ECO slack into the engine's output register | none (the plan keeps 0.4 ns for the ECO) | +0.959 ns | +0.798 ns with the 128 selects | own `eco-timing` on sign-off's parasitics |
 
 `SBOX_COLUMNS` is 16 rather than 8 because at 8 an isolated sequential miss from a 200 MB/s flash misses the
 14-cycle latency (doc/design_review.rst, case S4). The planned size is corrected in doc/plan.rst.
@@ -54,7 +56,7 @@ layout, DRC with the kit's deck, LVS, IR drop and power) and the project's own c
 nine chains, four-state reset, nothing on TopMetal2, free slots on the clock leaves of the ECO, clock figures).
 The ECO reserve, the setup slack into the engine's output register, is +0.959 ns against the plan's 0.4 ns.
 
-Closed in run R17 for the ECO revision, in the same run: every sign-off check, with the base's ports, pins, pin order, outline
+Closed in run R18 for the ECO revision: every sign-off check, with the base's ports, pins, pin order, outline
 and clock tree frozen, its scan shift and four-state reset on the ECO's netlist, and the project's check that
 every clock net keeps the base's wiring (1,326 nets, and 7 leaves routed again for their new flops). Its patch
 adds 323 cells and moves none, and its routing ends without a router violation. Both revisions' hand-off views
@@ -62,11 +64,10 @@ were written and read back.
 
 Open, or met only in part:
 
-- The clock trunks carry a double-spacing rule (0.42 um), which the router does not keep everywhere. In run
-  R17, 158 wire segments of other nets lie closer to a trunk than that in the base, all on Metal2, and 416 in
-  the ECO, whose routing holds the clock nets as fixed wiring without the rule (`make trunk-spacing`,
-  runs/r17_clean_make_signoff.rst). Each keeps at least the layer's spacing, and sign-off times both revisions
-  with their extracted coupling.
+- The clock trunks carry a double-spacing rule (0.42 um), which the router does not keep on Metal2 beside cell
+  pins. 158 wire segments of other nets lie closer to a trunk than that in the base (R17) and 197 in the ECO
+  (R18), all on Metal2 (`make trunk-spacing`; R17's ECO had 416). Each keeps at least the layer's spacing, and
+  sign-off times both revisions with their extracted coupling.
 - The clock skew over the core registers is 0.289 ns at the slow corner, above the 0.2 ns that the plan aims
   at. It is not a limit of the specification, and sign-off's clock checks pass.
 - The SRAMs are clocked 0.652 ns ahead of the registers. Balanced read and write slack would need 0.112 ns
@@ -89,20 +90,25 @@ The limits in signoff/ are the specification's, and none is relaxed.
 
 | Release | Commit | Run | Base | ECO | Open items |
 |---|---|---|---|---|---|
+| 1.2 | 3a1c667 | R18 (`make signoff`, fresh clone, R17's base stages kept) | SIGNOFF PASS, release bars PASS | SIGNOFF PASS, release bars PASS | none that sign-off or the own checks fail |
 | 1.1 | 95d8367 | R17 (`make signoff`, fresh clone, empty build folder) | SIGNOFF PASS, release bars PASS | SIGNOFF PASS, release bars PASS | none that sign-off or the own checks fail |
 | 1.0 | e4aab17 | R15 | SIGNOFF PASS, release bars PASS (R14) | SIGNOFF PASS, release bars PASS (R14) | the ECO's clock-wiring check |
 
-Release 1.1 is commit 95d8367. Run R17 ran `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of it with an
-empty build folder. It built both revisions, both gave SIGNOFF PASS with the figures in runs/signoff.csv, and
-the project's own checks passed, the ECO's clock-wiring check among them. `signoff run --release` ran on both
-configurations from the main checkout, with the locked limits compared, on layouts that R17 rebuilt with equal
-figures, and both gave SIGNOFF PASS. For a design of over 10,000 cells the release DRC leaves out the kit's
-extra rules, which the recorded runs ran and passed. Both revisions' hand-off views were written and read back
-(READBACK PASS). Later commits change only documents, runs/ and the trunk-spacing figure.
+Release 1.2 is commit 3a1c667. Its base revision is that of release 1.1, and its ECO revision's routing also keeps
+the clock trunks' spacing above Metal2. Run R18 ran `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of it
+with a copy of R17's build folder, so every base stage kept R17's database by the content of its inputs and the
+ECO's routing, final and GDS stages ran again. Both revisions gave SIGNOFF PASS with the figures in
+runs/signoff.csv, and the project's own checks passed, the ECO's clock-wiring check among them. `signoff run
+--release` ran on both configurations from the main checkout, with the locked limits compared, on R18's
+layouts, and both gave SIGNOFF PASS. For a design of over 10,000 cells the release DRC leaves out the kit's
+extra rules, which the recorded runs ran and passed. The ECO's hand-off views were written from R18's build and
+read back (READBACK PASS), and the base's are R17's. Later commits change only documents, runs/ and the
+project's own checks.
 
+Release 1.1 (commit 95d8367) was the first built and signed off from an empty build folder in one run (R17).
 Release 1.0 (commit e4aab17, run R15) failed the ECO revision's own clock-wiring check, because its routing gave
-246 clock nets other wiring than the base's. Release 1.1 closes it with routing that holds the clock wiring.
-The items under "Open, or met only in part" above stand for both releases.
+246 clock nets other wiring than the base's. The items under "Open, or met only in part" above stand for every
+release.
 
 ## RTL freeze
 
