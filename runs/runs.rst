@@ -188,3 +188,13 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - 0
      - 51,955 (base), 52,282 (ECO)
      - 59.5% (base), 59.7% (ECO)
+   * - R19 release 1.2 built clean on a second machine (r19_second_machine_build.rst)
+     - 51b6d40
+     - both: whole sign-off run; base SIGNOFF PASS, ECO SIGNOFF FAIL on setup
+     - +0.105 (base), -0.042 (ECO)
+     - -0.082 (ECO)
+     - +0.054 (base)
+     - 0
+     - 0
+     - not given
+     - not given

@@ -13,13 +13,12 @@ The picture shows the routed base layout of run R17 (a fresh clone of commit 95d
 folder): decrypt engine red, fill buffers blue, tweak encryptor green, AXI read unit orange, cache control
 purple, APB grey, logic shared between units yellow, SRAM macros light grey.
 
-**Status: both revisions are signed off, and the project's own checks pass on both.** Run R17 ran `make signoff`
-on a fresh clone of commit 95d8367 with an empty build folder. It built the base revision and the ECO revision,
-whose routing holds the frozen clock wiring, and both gave SIGNOFF PASS, with the scan shift, four-state reset,
-layout and clock-wiring checks passing. Run R18 ran `make signoff` again on a fresh clone of commit 3a1c667,
-whose ECO routing also keeps the clock trunks' spacing above Metal2. It kept R17's base stages by the content of
-their inputs, rebuilt the ECO's routing, and both revisions again gave SIGNOFF PASS with every own check passing.
-Release 1.2 is that commit (see Release).
+**Status: release 1.2 does not yet hold on every machine.** Run R19 built commit 51b6d40 (release 1.2's code)
+from an empty build folder on a second machine of the same kind. The base revision gave SIGNOFF PASS (setup
+slack +0.105 ns), but the ECO revision failed sign-off on setup alone (-0.042 ns at the slow corner, 4 of
+10,205 endpoints), on a base net of 2.4 ns slew whose load the ECO's routing had raised, with no repair after
+that routing (runs/r19_second_machine_build.rst). The two machines' builds part at stage 4_3_repair. Runs R17
+and R18 on this machine gave SIGNOFF PASS for both revisions with every own check passing (see Release).
 
 ## Targets and results
 
@@ -90,7 +89,7 @@ The limits in signoff/ are the specification's, and none is relaxed.
 
 | Release | Commit | Run | Base | ECO | Open items |
 |---|---|---|---|---|---|
-| 1.2 | 3a1c667 | R18 (`make signoff`, fresh clone, R17's base stages kept) | SIGNOFF PASS, release bars PASS | SIGNOFF PASS, release bars PASS | none that sign-off or the own checks fail |
+| 1.2 | 3a1c667 | R18 (`make signoff`, fresh clone, R17's base stages kept); R19 (fresh clone of 51b6d40, empty build folder, second machine) | SIGNOFF PASS, release bars PASS; R19: SIGNOFF PASS | SIGNOFF PASS, release bars PASS; R19: SIGNOFF FAIL, setup -0.042 ns | R19: the ECO revision fails setup on a second machine |
 | 1.1 | 95d8367 | R17 (`make signoff`, fresh clone, empty build folder) | SIGNOFF PASS, release bars PASS | SIGNOFF PASS, release bars PASS | none that sign-off or the own checks fail |
 | 1.0 | e4aab17 | R15 | SIGNOFF PASS, release bars PASS (R14) | SIGNOFF PASS, release bars PASS (R14) | the ECO's clock-wiring check |
 
