@@ -108,7 +108,9 @@ Clocks and resets
 taken from the run name and seed. Resets are asserted at arbitrary times and held for 4 cycles of their own
 clock unless a test says otherwise. The AXI master and the flash model are reset with the core, as the
 integration requires. During a core reset ARREADY, RVALID, ``flash_req_valid`` and ``flash_rsp_ready`` must
-be low, also 0.1 ns after assertion, and PREADY likewise for the APB reset.
+be low at every ``clk_core`` edge, and PREADY at every ``clk_apb`` edge of an APB reset. Outputs are sampled
+with the values they had before the edge. The first edge after the assertion is checked too, so an output that
+only a clock edge would clear fails there.
 
 The enable sequence is also checked by its length. After a core reset with ENABLE set, a burst sent 12 cycles
 after the release waits for the reset synchronizer (2 cycles), the ENABLE synchronizer, which is held in reset
@@ -166,7 +168,8 @@ Runs
      - R8, unsupported requests
    * - ``+test=resets``
      - In random traffic: core reset alone and APB reset alone, twice at the minimum length and once longer,
-       and both together in four orders of assertion and release, twice each. An AR in the first cycle after each core reset and an
+       and both together in four orders of assertion and release, twice each. Each reset alone again, asserted
+       exactly on a rising edge of its own clock. An AR in the first cycle after each core reset and an
        APB read in the first cycle after each APB reset. Then S2 at three points of the enable sequence, an
        enable with the keys left at their reset value (zero), the length of the enable sequence after a core
        reset, and S7.
@@ -512,15 +515,23 @@ that takes the wrong path shows up as a data mismatch. The ten base runs pass on
      - every hit and miss shape and the sequential rate on a plaintext line against the same case on a
        decrypted line, which must take exactly as many cycles; prints the three figures
 
-Known miss
-----------
+Resets on a clock edge
+----------------------
 
-In a mutant draw with seed 8 (``signoff run --only bench,mutants --seed 8``), the ``resets`` run fails before any
-mutant is switched on: "PREADY not low right after the APB reset was asserted" at 117300.337 ns. It fails so on
-the base and on the ECO revision. A waveform of that run shows the cause. The bench drops ``rst_apb_n`` at
-117300.237 ns, exactly on a rising edge of ``clk_apb``. In the netlist that the mutant harness builds from the RTL
-with Yosys, the synchronizer's output reset reaches ``apb_pready`` only at 117300.337 ns, in the same time step
-as the bench's check 0.1 ns after the edge, and the check runs first. The RTL with the same stimulus, the RTL
-under 400 Verilator seeds with random initial values, and the draws with seeds 1 to 7 all pass. This is a race
-between the bench's check and Verilator's handling of a derived asynchronous reset that falls on a clock edge,
-not a fault of the design, but it is not yet removed: the bench still checks 0.1 ns after the edge.
+A mutant draw with seed 8 used to fail the ``resets`` run before any mutant was switched on, with "PREADY not
+low right after the APB reset was asserted". The bench dropped ``rst_apb_n`` exactly on a rising edge of
+``clk_apb`` and judged PREADY 0.1 ns later. In the netlist that the mutant harness builds with Yosys, the reset
+reaches ``apb_pready`` through the asynchronous clear of the reset synchronizer, and Verilator propagated that
+clear only at its next event, which was the bench's check itself. The check ran first and saw the old value.
+This was a race in the bench, not a fault of the design.
+
+The bench now judges the reset outputs at the first rising edge of their own clock after the assertion, with
+the values from before that edge. A reset that falls on a rising edge is judged at the next one, a period later,
+because the edge in the same time step can still show the old values. The falling edge between the two lets
+the simulator settle the reset. The core reset is checked the same way (ARREADY, RVALID, ``flash_req_valid``
+and ``flash_rsp_ready`` at ``clk_core``), and the later edges of both resets are checked as before.
+
+The ``resets`` run keeps the stimulus that found the race on purpose. It asserts a core reset exactly on a
+rising edge of ``clk_core`` and an APB reset exactly on a rising edge of ``clk_apb``, once by a delay of whole
+periods from an earlier edge (which wakes the bench at the same time as the clock) and once right behind the
+edge. With this bench, ``signoff run signoff/yarra_xip.toml --only bench,mutants --seed 8`` passes.

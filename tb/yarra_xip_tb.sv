@@ -281,6 +281,8 @@ module yarra_xip_tb;
   int core_reset_edges = 0;
   int since_apb_release = 0;
   int apb_reset_edges = 0;
+  realtime t_core_reset = 0.0;
+  realtime t_apb_reset = 0.0;
 
   always @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n)
@@ -333,9 +335,15 @@ module yarra_xip_tb;
       t_status_fresh = $realtime + 100.0;
       if (invalidate_state != INV_IDLE)
         t_invalidate_fresh = $realtime + 1.0e9;
-      #0.1;
+      // Judge the outputs at the first clk_core edge after the assertion, on their values from before
+      // that edge. In the mutant netlist the synchronizer's clear reaches the outputs only at the next
+      // simulator event, and an edge in the same time step as the assertion still shows the old values.
+      t_core_reset = $realtime;
+      do
+        @(posedge clk_core);
+      while ($realtime == t_core_reset);
       if (!rst_core_n && (axi_arready || axi_rvalid || flash_req_valid || flash_rsp_ready))
-        report_error("core outputs (ARREADY, RVALID, flash_req_valid, flash_rsp_ready) not low right after the core reset was asserted");
+        report_error("core outputs (ARREADY, RVALID, flash_req_valid, flash_rsp_ready) not low at the first clk_core edge after the core reset was asserted");
     end
   end
 
@@ -368,9 +376,13 @@ module yarra_xip_tb;
       invalidate_walk = 1'b0;
       invalidate_floor = epoch_floor;
       t_invalidate_fresh = $realtime + 1.0e9;
-      #0.1;
+      // First clk_apb edge after the assertion, as for the core reset
+      t_apb_reset = $realtime;
+      do
+        @(posedge clk_apb);
+      while ($realtime == t_apb_reset);
       if (!rst_apb_n && apb_pready)
-        report_error("PREADY not low right after the APB reset was asserted");
+        report_error("PREADY not low at the first clk_apb edge after the APB reset was asserted");
     end
   end
 
@@ -2026,10 +2038,19 @@ module yarra_xip_tb;
   endtask
 
   // Resets alone and together, in mid-traffic
-  task automatic core_reset_in_traffic(real cycles);
+  // Reset start in traffic: a random point, or exactly on a rising edge of the reset's own clock,
+  // reached either by a delay of whole periods like the clock's own process or right behind the edge
+  localparam int START_RANDOM = 0;
+  localparam int START_EDGE_DELAY = 1;
+  localparam int START_EDGE_EVENT = 2;
+
+  task automatic core_reset_in_traffic(real cycles, int start = START_RANDOM);
     burst_c first;
     wait_core(random_range(100, 600));
-    #(random_range(0, 6000) / 1000.0);
+    if (start == START_RANDOM)
+      #(random_range(0, 6000) / 1000.0);
+    else if (start == START_EDGE_DELAY)
+      #(core_period);
     fork
       pulse_core_reset(cycles);
       begin
@@ -2042,10 +2063,16 @@ module yarra_xip_tb;
     recover_core_reset();
   endtask
 
-  task automatic apb_reset_in_traffic(real cycles);
+  task automatic apb_reset_in_traffic(real cycles, int start = START_RANDOM);
     bit [31:0] data;
     wait_core(random_range(100, 600));
-    #(random_range(0, 6000) / 1000.0);
+    if (start == START_RANDOM) begin
+      #(random_range(0, 6000) / 1000.0);
+    end else begin
+      @(posedge clk_apb);
+      if (start == START_EDGE_DELAY)
+        #20.0;
+    end
     pulse_apb_reset(cycles);
     // First cycle after release
     reg_read(REG_CTRL, data);
@@ -2116,6 +2143,12 @@ module yarra_xip_tb;
     end
     core_reset_in_traffic(9.0);
     apb_reset_in_traffic(7.0);
+
+    // Resets on a clock edge
+    for (int start = START_EDGE_DELAY; start <= START_EDGE_EVENT; start++) begin
+      core_reset_in_traffic(4.0, start);
+      apb_reset_in_traffic(4.0, start);
+    end
     wait_core(500);
     stop_traffic();
     resets_s2();
