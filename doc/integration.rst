@@ -128,8 +128,29 @@ The chip's straps and rings over and around the block must keep the kit's rule T
 lines where one of them is wider than 5 um and they run side by side for more than 50 um. The block has no
 TopMetal2 and can't check this itself, so the chip measures it on its own layout.
 
-Two checks are left to the chip. The LEF carries no antenna figures for the pins, so the chip's antenna check
-can't count the block's gates on a net that crosses its edge, and such nets must be protected on the chip's side.
+Antenna protection of the nets that cross the block's edge is checked by the chip, and the LEF abstract gives
+the block's part of each net for that check. Every signal pin carries figures in the kit's OXIDE1 model, taken
+from the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LEF statement
+     - Contents
+   * - ``ANTENNAGATEAREA``, on the pin's layer
+     - gate area of the block's cell and SRAM pins on the pin's net
+   * - ``ANTENNADIFFAREA``, on the pin's layer
+     - diffusion area on that net, from drivers, tie cells and antenna diodes (sg13g2_antennanp)
+   * - ``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``, by layer
+     - the block's own wiring, pin shapes and vias on that net, with overlaps counted once
+
+The kit's metal and via ratios are cumulative from Metal1 up, so a checker that reads the LEF adds the block's
+metal to the chip's and divides by the gates on both sides. The block's diffusion counts as protection in the
+same way as a diode of the chip's. For example, ``axi_araddr[3]`` goes to one sg13g2_buf_2 and carries a gate
+area of 0.2132 um2, the buffer's figure in the kit's cell LEF. A gate area of 0 means that no gate of the block
+is on the net, which is the case for every output. An output with a diffusion area of 0.2992 um2 is driven by a
+sg13g2_tielo alone and is constant. ``make handoff-check`` computes every pin's figures again from the routed
+database and compares them with the LEF.
 
 The block carries no metal fill, and the sign-off's DRC leaves out the density rules. The kit's density rules,
 run on the base GDS of run R17 with ``make density``, find every layer below its minimum and none above its
@@ -400,7 +421,8 @@ folder.
    * - ``yarra_xip.pg.v``
      - Verilog netlist with ``VDD``, ``VSS`` and the fill cells
    * - ``yarra_xip.lef``
-     - abstract: outline, signal and supply pins, obstructions on Metal1 to TopMetal1
+     - abstract: outline, signal and supply pins with the signal pins' antenna figures, obstructions on Metal1 to
+       TopMetal1
    * - ``yarra_xip_slow_1p08V_125C.lib``, ``yarra_xip_typ_1p20V_25C.lib``, ``yarra_xip_fast_1p32V_m40C.lib``
      - timing model of mode ``func``, one corner each
    * - ``yarra_xip_CORNER.spef``

@@ -41,9 +41,11 @@ handoff-check-base handoff-check-eco:
 	@$(MAKE) --no-print-directory handoff-revision-check $(HANDOFF_ARGS)
 
 # The read-back of the base views must fail once the slow timing model is
-# cut in half. The other views are links to the base ones.
+# cut in half, and again once one LEF pin loses its gate area and the next
+# one's grows by 1 um2. The other views are links to the base ones.
 HANDOFF_SELFTEST := $(HANDOFF_OUT)/selftest
 HANDOFF_CUT := $(HANDOFF_TOP)_slow_1p08V_125C.lib
+HANDOFF_SELFTEST_ANTENNA := $(HANDOFF_OUT)/selftest_antenna
 
 handoff-selftest:
 	@rm -rf $(HANDOFF_SELFTEST)
@@ -61,6 +63,23 @@ handoff-selftest:
 	@grep -E '^  fail: .*$(HANDOFF_CUT)' $(HANDOFF_SELFTEST)/readback.txt
 	@tail -1 $(HANDOFF_SELFTEST)/readback.txt
 	@echo "handoff-selftest: the cut timing model was caught"
+
+	@rm -rf $(HANDOFF_SELFTEST_ANTENNA)
+	@mkdir -p $(HANDOFF_SELFTEST_ANTENNA)
+	@for file in $(HANDOFF_BASE_DIR)/$(HANDOFF_TOP)*; do ln -s $(abspath $(HANDOFF_BASE_DIR))/$$(basename $$file) $(HANDOFF_SELFTEST_ANTENNA)/; done
+	@cp -r $(HANDOFF_BASE_DIR)/logs $(HANDOFF_SELFTEST_ANTENNA)/
+	@rm $(HANDOFF_SELFTEST_ANTENNA)/$(HANDOFF_TOP).lef
+	@awk '$$1 == "ANTENNAGATEAREA" && $$2 > 0 && ++count <= 2 { if (count == 1) next; $$2 += 1 } { print }' \
+	  $(HANDOFF_BASE_DIR)/$(HANDOFF_TOP).lef > $(HANDOFF_SELFTEST_ANTENNA)/$(HANDOFF_TOP).lef
+	@diff $(HANDOFF_BASE_DIR)/$(HANDOFF_TOP).lef $(HANDOFF_SELFTEST_ANTENNA)/$(HANDOFF_TOP).lef || true
+	@if $(MAKE) --no-print-directory handoff-check-base HANDOFF_BASE_DIR=$(HANDOFF_SELFTEST_ANTENNA) \
+	    > $(HANDOFF_SELFTEST_ANTENNA)/selftest.log 2>&1; then \
+	  echo "handoff-selftest: the read-back passed a LEF with wrong antenna figures"; exit 1; \
+	fi
+	@grep -E '^  fail: antenna figures of 2 signal pins differ.* has no ANTENNAGATEAREA' $(HANDOFF_SELFTEST_ANTENNA)/readback.txt
+	@grep -E '^  fail: antenna figures of 2 signal pins differ.* ANTENNAGATEAREA [0-9.]+ in the LEF' $(HANDOFF_SELFTEST_ANTENNA)/readback.txt > /dev/null
+	@tail -1 $(HANDOFF_SELFTEST_ANTENNA)/readback.txt
+	@echo "handoff-selftest: the wrong antenna figures were caught"
 
 ifdef HANDOFF_REVISION
 

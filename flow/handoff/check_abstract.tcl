@@ -20,8 +20,12 @@ proc area {boxes} {
   return $sum
 }
 
-# Abstract, beside the kit's technology and cell LEFs
-foreach lef [lrange [handoff_lefs] 0 1] {
+proc agree {a b} {
+  return [expr {abs($a - $b) <= 1e-5 + 1e-5 * max(abs($a), abs($b))}]
+}
+
+# Abstract, beside the kit's technology, cell and SRAM LEFs
+foreach lef [handoff_lefs] {
   read_lef $lef
 }
 read_lef $dir/$top.lef
@@ -98,6 +102,61 @@ dict for {key count} $supplies {
 }
 if {![dict size $supplies] || [llength $wrong]} {
   result fail "supply pins not on TopMetal1 alone: [join $wrong {, }]"
+}
+
+# Antenna figures
+# Each signal pin's figures in the LEF are compared with those of its net in
+# the routed database, with the masters' figures taken from the kit's LEFs.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(HANDOFF_DB)
+set antenna [handoff_antenna_masters [ord::get_db] $dir/check]
+set differ {}
+set bare {}
+set checked 0
+set counts {}
+foreach bterm [[[$routed getChip] getBlock] getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set layout [handoff_antenna_net [$bterm getNet] $antenna]
+  foreach pin [dict get $layout bare] { lappend bare "$name to $pin" }
+  if {![dict exists $antenna [list $top $name]]} {
+    lappend differ "$name missing from the LEF"
+    continue
+  }
+  set lef [handoff_antenna_pin [dict get $antenna [list $top $name]]]
+  incr checked
+  foreach {kind keyword} {gate ANTENNAGATEAREA diff ANTENNADIFFAREA} {
+    if {[dict get $lef $kind] eq ""} {
+      lappend differ "$name has no $keyword"
+    } elseif {![agree [dict get $lef $kind] [dict get $layout $kind]]} {
+      lappend differ [format "%s %s %g in the LEF, %.5f in the layout" $name $keyword [dict get $lef $kind] [dict get $layout $kind]]
+    }
+  }
+  foreach {kind keyword} {metal ANTENNAPARTIALMETALAREA cut ANTENNAPARTIALCUTAREA} {
+    foreach layer [lsort -unique [concat [dict keys [dict get $lef $kind]] [dict keys [dict get $layout $kind]]]] {
+      set written [expr {[dict exists $lef $kind $layer] ? [dict get $lef $kind $layer] : "none"}]
+      set measured [expr {[dict exists $layout $kind $layer] ? [format %.5f [dict get $layout $kind $layer]] : "none"}]
+      if {"none" in [list $written $measured] || ![agree $written $measured]} {
+        lappend differ "$name $keyword on $layer $written in the LEF, $measured in the layout"
+      }
+    }
+  }
+  set gate [expr {[dict get $layout gate] > 0 ? "a gate" : "no gate"}]
+  set diff [expr {[dict get $layout diff] > 0 ? "diffusion" : "no diffusion"}]
+  dict lappend counts "[string tolower [$bterm getIoType]]s with $gate and with $diff" $name
+}
+odb::dbDatabase_destroy $routed
+if {[llength $bare]} {
+  result fail "instance pins without antenna figures in the kit's LEFs: [llength $bare], [join [lrange $bare 0 4] {; }]"
+}
+if {!$checked || [llength $differ]} {
+  result fail "antenna figures of [llength $differ] signal pins differ from the routed database: [join [lrange $differ 0 4] {; }]"
+} else {
+  result pass "antenna figures of the $checked signal pins (OXIDE1 gate and diffusion, partial metal and cut by layer)\
+    agree with the routed database"
+}
+dict for {group names} $counts {
+  result note "antenna: [llength $names] ${group}, such as [lindex [lsort -dictionary $names] 0]"
 }
 
 # Obstructions

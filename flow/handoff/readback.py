@@ -14,7 +14,7 @@ SESSIONS = {
     "netlist_func": "OpenROAD: netlist, SPEF, func constraints",
     "netlist_shift": "OpenROAD: netlist, SPEF, shift constraints",
     "pg": "Yosys: netlist with supplies",
-    "abstract": "OpenROAD: LEF, Liberty, one-instance top",
+    "abstract": "OpenROAD: LEF and its antenna figures, Liberty, one-instance top",
     "gds": "KLayout: GDS",
 }
 
@@ -25,7 +25,8 @@ UNCHECKED = [
     "DRC and LVS of the GDS, which sign-off runs on the same layout.",
     "The GDS against the LEF pin by pin; only the outline and the chip's layers are compared.",
     "The timing models' arcs against flat timing of the netlist; only their ordering by corner is checked.",
-    "Antenna data: the LEF carries none, so the chip must protect the nets that cross the block's edge.",
+    "Antenna figures against the GDS, since the LEF's are compared only with the routed database and the kit's LEFs.",
+    "The antenna ratios already reached inside the block, which the LEF does not give (no ANTENNAMAXAREACAR).",
     "Power: the timing models carry no power tables.",
 ]
 

@@ -31,6 +31,10 @@ proc microns {value} {
   return [format %.3f [expr {double($value) / $::dbu}]]
 }
 
+proc layer_order {a b} {
+  return [expr {[[$::tech findLayer $a] getNumber] - [[$::tech findLayer $b] getNumber]}]
+}
+
 proc rect {box} {
   lassign $box x1 y1 x2 y2
   return "RECT [microns [expr {$x1 - $::origin_x}]] [microns [expr {$y1 - $::origin_y}]]\
@@ -107,11 +111,31 @@ foreach bterm [$block getBTerms] {
   }
 }
 set bterms [dict merge $signals $supplies]
+
+# Antenna figures of the signal pins in the kit's OXIDE1 model, gate and
+# diffusion on the pin's own layer
+set antenna_masters [handoff_antenna_masters [ord::get_db] $out/work]
+set tech [ord::get_db_tech]
 foreach name [concat [lsort -dictionary [dict keys $signals]] [lsort [dict keys $supplies]]] {
   set bterm [dict get $bterms $name]
   puts $lef "  PIN $name"
   puts $lef "    DIRECTION [$bterm getIoType] ;"
   puts $lef "    USE [dict get $uses [[$bterm getNet] getSigType]] ;"
+  if {[dict exists $signals $name]} {
+    set figures [handoff_antenna_net [$bterm getNet] $antenna_masters]
+    if {[llength [dict get $figures bare]]} {
+      error "views.tcl: $name reaches pins without antenna figures: [join [dict get $figures bare] {, }]"
+    }
+    foreach {kind keyword} {metal ANTENNAPARTIALMETALAREA cut ANTENNAPARTIALCUTAREA} {
+      foreach layer [lsort -command layer_order [dict keys [dict get $figures $kind]]] {
+        puts $lef "    $keyword [format %.5f [dict get $figures $kind $layer]] LAYER $layer ;"
+      }
+    }
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    puts $lef "    ANTENNADIFFAREA [format %.5f [dict get $figures diff]] LAYER $layer ;"
+    puts $lef "    ANTENNAMODEL OXIDE1 ;"
+    puts $lef "      ANTENNAGATEAREA [format %.5f [dict get $figures gate]] LAYER $layer ;"
+  }
   foreach bpin [$bterm getBPins] {
     puts $lef "    PORT"
     set last ""
