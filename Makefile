@@ -6,7 +6,7 @@ THREADS ?= 8
 # --record writes the whole runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci test-model signoff own-checks picture
+.PHONY: all ci ci-function ci-layout test-model signoff own-checks picture stage-hashes
 
 all: signoff
 
@@ -18,11 +18,26 @@ all: signoff
 -include eco/*.mk
 
 # Checks that run on every landing
-ci: test-model
+# The function checks and the flow to placement share nothing, so the flow
+# runs beside them with its output in a log that is shown at the end.
+CI_LOG := build/ci
+
+ci:
+	@mkdir -p $(CI_LOG)
+	status=0; \
+	$(MAKE) --no-print-directory ci-layout > $(CI_LOG)/layout.log 2>&1 & layout=$$!; \
+	$(MAKE) --no-print-directory ci-function || status=1; \
+	wait $$layout || { echo "ci-layout failed"; status=1; }; \
+	cat $(CI_LOG)/layout.log; \
+	exit $$status
+
+ci-function: test-model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j $(THREADS)
 	$(MAKE) eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco -j $(THREADS)
 	$(MAKE) mutant-proof mutant-proof-selftest
+
+ci-layout:
 	$(MAKE) check_place check_floorplan
 	signoff run $(SIGNOFF_CONFIG) --early build/yarra_xip/3_place.odb --out build/signoff/ci_early
 
@@ -45,7 +60,21 @@ signoff: gds
 	wait $$eco_layout || { tail -20 $(ECO_GDS_LOG); echo "eco-gds failed, see $(ECO_GDS_LOG)"; status=1; }; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-gate-checks || status=1; \
+	$(MAKE) --no-print-directory stage-hashes; \
 	exit $$status
+
+# Input hash of every stage of both revisions, to find where two builds part
+STAGE_HASHES := build/stage_hashes.tsv
+
+stage-hashes:
+	@{ printf 'revision\tstage\tinput_sha256\n'; \
+	  for revision in base:build/yarra_xip eco:build/eco/yarra_xip; do \
+	    for file in $${revision#*:}/*.sha256; do \
+	      if [ -f $$file ]; then printf '%s\t%s\t%s\n' $${revision%%:*} $$(basename $$file .sha256) $$(cat $$file); fi; \
+	    done; \
+	  done; \
+	} > $(STAGE_HASHES)
+	@awk -F'\t' '{print $$1, $$2, substr($$3, 1, 16)}' $(STAGE_HASHES)
 
 # The project's own checks of the netlist and layout, with the sign-off's
 # extracted parasitics for the clock figures once a whole run has made them

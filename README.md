@@ -128,11 +128,12 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (De
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of every landing: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the ECO revision's `lock,design,bench`, the proof of the surviving mutant with its self-test, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command of every landing, in two parts side by side: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the ECO revision's `lock,design,bench` and the proof of the surviving mutant with its self-test (`make ci-function`), and beside them the flow through placement with its checks and `signoff run --early` on the placed database (`make ci-layout`, its output in build/ci/layout.log) |
 | `make bench` | the top-level testbench runs |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make gds` | every flow stage from synthesis to the GDS, into build/yarra_xip/: synthesis, floorplan, placement, scan stitching, clock trees, repair, global and detailed routing, the timing ECO on the routed database in functional and then in shift mode, fill (about two and a half hours on an empty build folder, most of it detailed routing) |
-| `make signoff` | `make gds`, the whole `signoff run` and the own checks while the ECO revision is built on eight more cores, then the ECO revision's sign-off and its gate-level checks |
+| `make signoff` | `make gds`, the whole `signoff run` and the own checks while the ECO revision is built on eight more cores, then the ECO revision's sign-off and its gate-level checks, and last `make stage-hashes` |
+| `make stage-hashes` | every stage's input hash for both revisions, into build/stage_hashes.tsv, to find the first stage at which two builds part |
 | `make mutant-proof` | the formal proof that the surviving mutant changes no port that is read (`make mutant-proof-selftest` shows it failing on two mutants that do) |
 | `make own-checks` | scan shift, four-state reset, TopMetal2, clock leaves and clock figures on the built layout |
 | `make picture` | the layout picture |
