@@ -300,3 +300,19 @@ Timing budgets at the slow corner
      - 4.9 ns
 
 The available time is the period of 7.142 ns less 0.21 ns of setup uncertainty and a 5% derate.
+
+Transition limit
+----------------
+
+The SDC holds every pin to a transition of 1.0 ns (``set_max_transition``), so that every repair step of the
+flow works to it and sign-off checks it. The kit's own limit is 2.507 ns, the last point of its tables, whose
+points above 0.6 ns are 0.641, 1.263 and 2.507 ns. A gate's delay grows with its load at about three quarters
+of the rate of its output transition (NAND3_1 at the slow corner: 9.9 ns/pF of delay, 13 ns/pF of transition),
+so a 10% change of load moves a stage's delay by about 0.076 times its transition. A net at 2.4 ns, which two
+builds of one commit routed 10% apart, therefore moved its path by 0.22 ns (run R19). At 1.0 ns the same change
+costs under 0.08 ns a net, every slew stays below the 1.263 ns table point, and the limit is 14% of the
+7.142 ns period. A flop's setup time at the slow corner also grows with the transition at D (sg13g2_sdfrbpq_1:
+0.39 ns at 0.52 ns, 0.51 ns at 1.26 ns, 0.64 ns at 2.51 ns), which the limit caps.
+
+Repair before routing works to 90% of the limit (``repair_design -slew_margin 10``), because routed wires come
+out longer than the placement estimate, and the timing ECO stages on the routed database work to 80%.

@@ -8,6 +8,10 @@ patience = 4
 [vars]
 stage = "6_final"
 
+# Data transition limit that the SDC sets (plan, Electrical limits)
+[timing]
+max_slew_ns = 1.0
+
 [files]
 synth = "build/yarra_xip/1_synth.v"
 odb = "build/yarra_xip/$stage.odb"

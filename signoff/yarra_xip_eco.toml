@@ -4,6 +4,10 @@ design = "eco/design.json"
 # Timeouts: the full-size netlist and GDS take several times the default
 patience = 4
 
+# Data transition limit that the SDC sets (plan, Electrical limits)
+[timing]
+max_slew_ns = 1.0
+
 [files]
 synth = "build/eco/yarra_xip/1_synth.v"
 odb = "build/eco/yarra_xip/6_eco.odb"

@@ -26,7 +26,7 @@ estimate_parasitics -placement
 timing_summary "Before repair"
 
 # Electrical repair of the new wiring
-repair_design
+repair_design -slew_margin 10
 
 # Setup
 # scan_en is held at 0 here as in functional sign-off, so that repair works

@@ -60,7 +60,7 @@ proc incremental_overflow {name} {
 }
 if {$routed} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 10
   repair_timing -setup -repair_tns 100 -setup_margin 0.05 -skip_gate_cloning
   channel_buffers 1
   fixed_cells_back

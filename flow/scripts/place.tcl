@@ -115,7 +115,7 @@ flow_write 3_1_global.odb
 # this step to get its buffer tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 flow_write 3_2_repair.odb
 

@@ -179,7 +179,7 @@ foreach inst [$block getInsts] {
 global_connect
 keep_fixed_cells
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 fixed_cells_back
 detailed_placement
 check_placement -verbose

@@ -30,6 +30,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core clk_apb}]
 
+# Transition limit
+# The kit's delay tables step from 1.263 ns to their edge at 2.507 ns, and a
+# net near that edge moved a path by 0.11 ns between two builds of one
+# commit. Every pin is held to 1.0 ns (derived in the plan). The clock tree
+# is built far below it.
+set_max_transition 1.0 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
