@@ -6,7 +6,7 @@ THREADS ?= 8
 # --record writes the whole runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci ci-function ci-layout test-model signoff own-checks picture stage-hashes
+.PHONY: all ci ci-function ci-layout ci-early test-model signoff own-checks picture stage-hashes
 
 all: signoff
 
@@ -38,7 +38,10 @@ ci-function: test-model
 	$(MAKE) mutant-proof mutant-proof-selftest
 
 ci-layout:
-	$(MAKE) check_place check_floorplan
+	$(MAKE) place
+	$(MAKE) -j 3 -O check_place check_floorplan ci-early
+
+ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early build/yarra_xip/3_place.odb --out build/signoff/ci_early
 
 test-model:
