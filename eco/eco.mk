@@ -100,7 +100,7 @@ ECO_ENV = ECO_BASE=$(abspath $(ECO_BASE_DB)) ECO_NETLIST=$(FLOW_OUT)/1_synth.v E
   FLOW_SCRIPTS=$(FLOW_SCRIPTS) ROUTE_THREADS=$(ECO_THREADS)
 ECO_PLANNER := $(ECO_SCRIPTS)/patch_plan.py $(ECO_SCRIPTS)/netlists.py $(ECO_SCRIPTS)/dump.tcl
 
-.PHONY: eco-layout eco-gds eco-patch-stage eco-route-stage eco-final-stage eco-gds-stage
+.PHONY: eco-layout eco-gds eco-patch-stage eco-route-stage eco-repair-stage eco-final-stage eco-gds-stage
 
 eco-layout: eco-synth $(ECO_BASE_DB)
 	$(ECO_STAGES) eco-final-stage
@@ -123,15 +123,43 @@ eco-patch-stage:
 # wiring back into the patched database.
 ECO_ROUTE_SCRIPTS := $(ECO_SCRIPTS)/export.tcl $(ECO_SCRIPTS)/held_route.tcl $(ECO_SCRIPTS)/route.tcl \
   $(FLOW_SCRIPTS)/wires.tcl $(FLOW_SCRIPTS)/load.tcl
+ECO_ROUTE = $(ECO_ENV) ECO_ROUTE_FROM=7_1_patch.odb ECO_ROUTE_NAME=7_2 ECO_ROUTE_TO=7_2_route.odb
 
 eco-route-stage: eco-patch-stage
 	$(call flow_stage,7_2_route,$(FLOW_OUT)/7_1_patch.odb $(ECO_ROUTE_SCRIPTS),$(FLOW_OUT)/7_2_route.odb,\
-	  $(call flow_tcl,7_2_export,$(ECO_SCRIPTS)/export.tcl,$(ECO_ENV)) && \
-	  $(call flow_tcl,7_2_held,$(ECO_SCRIPTS)/held_route.tcl,$(ECO_ENV)) && \
-	  $(call flow_tcl,7_2_route,$(ECO_SCRIPTS)/route.tcl,$(ECO_ENV)),$(ECO_ENV))
+	  $(call flow_tcl,7_2_export,$(ECO_SCRIPTS)/export.tcl,$(ECO_ROUTE)) && \
+	  $(call flow_tcl,7_2_held,$(ECO_SCRIPTS)/held_route.tcl,$(ECO_ROUTE)) && \
+	  $(call flow_tcl,7_2_route,$(ECO_SCRIPTS)/route.tcl,$(ECO_ROUTE)),$(ECO_ROUTE))
 
-eco-final-stage: eco-route-stage
-	$(call flow_stage,6_eco,$(FLOW_OUT)/7_2_route.odb $(FLOW_OUT)/1_synth.v $(ECO_SCRIPTS)/final.tcl $(ECO_PLANNER) \
+# Timing repair of the nets that the ECO changed or rerouted, in rounds on
+# sign-off's extraction. Each round's repair.tcl session judges the last
+# round and writes 7_3_sized.odb when it repaired something, which the route
+# stage's three sessions then route. The session that writes no
+# 7_3_sized.odb has written 7_3_repair.odb, and its log is the stage's.
+# The cell goal is read from the ECO's sign-off configuration.
+ECO_SIGNOFF := $(FLOW_ROOT)/signoff/yarra_xip_eco.toml
+ECO_CELL_GOAL := $(shell python3 -c 'import sys, tomllib; \
+  print(*[goal["max"] for goal in tomllib.load(open(sys.argv[1], "rb"))["goal"] if goal["figure"] == "eco_cells_changed"])' $(ECO_SIGNOFF))
+ECO_REPAIR_ROUNDS := 2
+ECO_REPAIR = $(ECO_ENV) ECO_REPAIR_FROM=7_2_route.odb ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) ECO_CELL_GOAL=$(ECO_CELL_GOAL)
+ECO_REPAIR_ROUTE = $(ECO_ENV) ECO_ROUTE_FROM=7_3_sized.odb ECO_ROUTE_NAME=7_3 ECO_ROUTE_TO=7_3_round$$round.odb
+
+eco-repair-stage: eco-route-stage
+	$(call flow_stage,7_3_repair,$(FLOW_OUT)/7_2_route.odb $(abspath $(ECO_BASE_DB)) $(ECO_SCRIPTS)/repair.tcl \
+	  $(ECO_ROUTE_SCRIPTS) $(FLOW_SDC),$(FLOW_OUT)/7_3_repair.odb,\
+	  rm -f $(FLOW_OUT)/7_3_repair.odb $(FLOW_OUT)/7_3_repair_state.txt && round=1 && \
+	  while $(call flow_tcl,7_3_repair_$$round,$(ECO_SCRIPTS)/repair.tcl,$(ECO_REPAIR) ECO_REPAIR_ROUND=$$round) && \
+	    [ -f $(FLOW_OUT)/7_3_sized.odb ]; do \
+	    $(call flow_tcl,7_3_export_$$round,$(ECO_SCRIPTS)/export.tcl,$(ECO_REPAIR_ROUTE)) && \
+	    $(call flow_tcl,7_3_held_$$round,$(ECO_SCRIPTS)/held_route.tcl,$(ECO_REPAIR_ROUTE)) && \
+	    $(call flow_tcl,7_3_route_$$round,$(ECO_SCRIPTS)/route.tcl,$(ECO_REPAIR_ROUTE)) || break; \
+	    round=$$((round + 1)); \
+	  done && [ -f $(FLOW_OUT)/7_3_repair.odb ] && \
+	  cp $(FLOW_OUT)/logs/7_3_repair_$$round.log $(FLOW_OUT)/logs/7_3_repair.log && \
+	  tail -3 $(FLOW_OUT)/logs/7_3_repair.log,$(ECO_REPAIR))
+
+eco-final-stage: eco-repair-stage
+	$(call flow_stage,6_eco,$(FLOW_OUT)/7_3_repair.odb $(FLOW_OUT)/1_synth.v $(ECO_SCRIPTS)/final.tcl $(ECO_PLANNER) \
 	  $(FLOW_SCRIPTS)/load.tcl,$(FLOW_OUT)/6_eco.odb,\
 	  $(call flow_tcl,6_eco,$(ECO_SCRIPTS)/final.tcl,$(ECO_ENV)),$(ECO_ENV))
 

@@ -2,7 +2,9 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 set ::clock_tree_built 1
-flow_load 7_1_patch.odb slow
-if {![grt::have_routes]} { error "export: 7_1_patch.odb has no global routes" }
-write_def $::env(FLOW_BUILD)/7_2_patch.def
-write_guides $::env(FLOW_BUILD)/7_2_patch.guide
+set from $::env(ECO_ROUTE_FROM)
+set route_name $::env(ECO_ROUTE_NAME)
+flow_load $from slow
+if {![grt::have_routes]} { error "export: $from has no global routes" }
+write_def $::env(FLOW_BUILD)/${route_name}_patch.def
+write_guides $::env(FLOW_BUILD)/${route_name}_patch.guide

@@ -3,7 +3,7 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source [file join $::env(ECO_SCRIPTS) dump.tcl]
 set ::clock_tree_built 1
-flow_load 7_2_route.odb slow
+flow_load 7_3_repair.odb slow
 
 # Fill
 # As in the base flow, fill cells alone, because the kit's decap cells break

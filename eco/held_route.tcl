@@ -11,12 +11,13 @@ source $::env(FLOW_SCRIPTS)/wires.tcl
 set_thread_count $::env(ROUTE_THREADS)
 set build $::env(FLOW_BUILD)
 set reports $build/reports
+set route_name $::env(ECO_ROUTE_NAME)
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
   read_lef $::env(SRAM_KIT)/lef/$macro.lef
 }
-read_def $build/7_2_patch.def
+read_def $build/${route_name}_patch.def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_SIGNAL_LAYERS)
@@ -115,7 +116,7 @@ puts "Held: $clocks clock nets, $open nets to route, $wider trunk segments held 
 # shapes before routing, because the router can move neither. A marker
 # between a wider trunk and a regular net's wiring is left to the router,
 # which moves that net to the rule's spacing.
-set check $reports/7_2_held_check.rpt
+set check $reports/${route_name}_held_check.rpt
 drt::check_drc -output_file $check
 set markers 0
 set regular 0
@@ -133,8 +134,8 @@ puts "Markers with the clock wiring held: $markers on held or fixed shapes only,
 if {$markers} { error "held_route: $markers markers on the held wiring before routing, see $check" }
 
 # Guides of every net that is routed, from the patch's global route
-set input [open $build/7_2_patch.guide]
-set output [open $build/7_2_held.guide w]
+set input [open $build/${route_name}_patch.guide]
+set output [open $build/${route_name}_held.guide w]
 set keep 0
 while {[gets $input line] >= 0} {
   if {$line ni {( )} && [llength $line] == 1} {
@@ -146,19 +147,19 @@ while {[gets $input line] >= 0} {
 }
 close $input
 close $output
-read_guides $build/7_2_held.guide
+read_guides $build/${route_name}_held.guide
 
 # Routing
-set drc_report $reports/7_2_route_drc.rpt
+set drc_report $reports/${route_name}_route_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 12 -or_seed 42 -verbose 1]
 file delete $drc_report
 detailed_route {*}$route_args
-file copy -force $drc_report $reports/7_2_route_drc_first.rpt
+file copy -force $drc_report $reports/${route_name}_route_drc_first.rpt
 puts "First pass: [violations $drc_report] router violations"
 
 # Antennas
 for {set round 0} {$round < 3} {incr round} {
-  set antennas [check_antennas -report_file $reports/7_2_antennas_$round.txt]
+  set antennas [check_antennas -report_file $reports/${route_name}_antennas_$round.txt]
   puts "Antenna round $round: $antennas violating nets"
   if {!$antennas} break
   repair_antennas -ratio_margin 10
@@ -166,4 +167,4 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_route {*}$route_args
 }
 puts "Held route: [violations $drc_report] router violations"
-write_db $build/7_2_held.odb
+write_db $build/${route_name}_held.odb

@@ -3,12 +3,13 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/wires.tcl
 set ::clock_tree_built 1
-flow_load 7_1_patch.odb slow
+set route_name $::env(ECO_ROUTE_NAME)
+flow_load $::env(ECO_ROUTE_FROM) slow
 set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $::env(FLOW_BUILD)/reports
 set held_db [odb::dbDatabase_create]
-odb::read_db $held_db $::env(FLOW_BUILD)/7_2_held.odb
+odb::read_db $held_db $::env(FLOW_BUILD)/${route_name}_held.odb
 set held [[$held_db getChip] getBlock]
 
 proc pins {net} {
@@ -88,13 +89,13 @@ global_connect
 # The held session's report also lists the markers on its held wiring, so
 # the copied wiring is checked again here with every net regular, as
 # sign-off's routing check reads it.
-set antennas [check_antennas -report_file $reports/7_2_antennas.txt]
-set file [open $reports/7_2_route_drc.rpt]
+set antennas [check_antennas -report_file $reports/${route_name}_antennas.txt]
+set file [open $reports/${route_name}_route_drc.rpt]
 set held_drc [llength [regexp -all -inline -line {^\s*violation type:.*$} [read $file]]]
 close $file
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_SIGNAL_LAYERS)
-set check $reports/7_2_route_check.rpt
+set check $reports/${route_name}_route_check.rpt
 drt::check_drc -output_file $check
 set file [open $check]
 set drc [llength [regexp -all -inline -line {^\s*violation type:.*$} [read $file]]]
@@ -146,10 +147,10 @@ foreach net $rerouted_nets {
 }
 puts "Rerouted segments closer to a clock trunk than its rule's spacing: $close"
 puts "Route: $rerouted nets rerouted, $drc router violations, $antennas antenna violations, $diodes diodes added"
-flow_write 7_2_route.odb
+flow_write $::env(ECO_ROUTE_TO)
 
 # Router violations that stay are left to sign-off's routing and DRC checks,
 # which fail on them, so that the ECO's other checks and views go on from the
 # best routed database. An antenna violation stops the ECO here.
-if {$drc} { puts "route: $drc router violations remain in 7_2_route.odb (reports/7_2_route_check.rpt)" }
+if {$drc} { puts "route: $drc router violations remain in $::env(ECO_ROUTE_TO) (reports/${route_name}_route_check.rpt)" }
 if {$antennas} { error "route: $antennas antenna violations remain" }
