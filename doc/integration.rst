@@ -483,3 +483,7 @@ the bit. Its pin capacitance is therefore one buffer input higher, as the ECO re
 The clock tree's cells, pins and wiring are frozen. The ECO's routing holds the wiring of every clock net as the
 base has it, and only the seven leaves that take the new flops are routed again (runs R16 to R18). Signal wiring
 near the patch is routed again as well, so chip timing must use the ECO revision's SPEF and models, not the base's.
+After its routing, the ECO revision's timing repair (stage 7_3_repair) reads setup, hold, transition and
+capacitance on sign-off's extraction and repairs the misses on the nets that the ECO changed or rerouted, by
+new buffers and by sizing base cells in place. It routes its changes with the clock wiring held in the same
+way, and counts its cells within the goal of 400.

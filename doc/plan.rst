@@ -316,3 +316,24 @@ costs under 0.08 ns a net, every slew stays below the 1.263 ns table point, and 
 
 Repair before routing works to 90% of the limit (``repair_design -slew_margin 10``), because routed wires come
 out longer than the placement estimate, and the timing ECO stages on the routed database work to 80%.
+
+Setup margin
+------------
+
+The timing ECO stages on the routed database repair setup on the parasitics that sign-off extracts, to a
+target of 0 ns with repair working to 0.1 ns above it, and keep no fixed margin beyond that. A fixed margin
+would have to cover the difference between two builds of one commit at the point where it is applied. Two
+clean builds of one commit on two machines (runs R17 and R19) parted at the repair after the clock trees, and
+their routed layouts differed by 0.26 ns of setup WNS before the functional timing ECO (+0.107 ns and
+-0.154 ns). The ECO revision, which then had no repair after its own routing, differed by 0.110 ns (R18
++0.068 ns, R19 -0.042 ns) and failed on the second machine. After the timing ECO the two base builds signed
+off at +0.109 ns and +0.105 ns, 0.004 ns apart, because each build repairs its own layout, and each stage's
+own reading lay within 0.002 ns of sign-off's and on its safe side (R17 +0.107 against +0.109 ns, R19 +0.105
+against +0.105 ns).
+
+The variation between builds is therefore taken by a repair on each build, not by a margin: the ECO revision
+repairs after its routing as the base does (stage 7_3_repair, on the nets that the ECO changed or rerouted),
+and the margin that a repair would need for itself is its reading against sign-off's, which these runs put at
+0.002 ns on the safe side. The transition limit above keeps the rest small, because it bounds how far one
+net's routing can move a path. Each run's record gives the slack that its repairs leave and relates it to the
+0.004 ns that the two repaired builds differed by.

@@ -141,7 +141,7 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (De
 | `make density` | each layer's density by the kit's density rules (`DENSITY_GDS` names the GDS) |
 | `make handoff` | the hand-off views of both revisions into build/handoff/, read back once |
 | `make eco-bench` | the ECO revision's testbench on the patched sources (`make eco-src` writes them) |
-| `make eco-gds` | the ECO revision: its synthesis, the patch of the routed base database, routing and GDS |
+| `make eco-gds` | the ECO revision: its synthesis, the patch of the routed base database, routing with the clock wiring held, the timing repair of the nets the ECO changed or rerouted (stage 7_3_repair, figures in build/eco/yarra_xip/reports/7_3_repair_figures.tsv) and GDS |
 | `make eco-gate-checks` | scan shift and four-state reset on the ECO's netlist, and its clock wiring against the base's |
 
 A stage runs again only when the content of its inputs changes, so a build folder kept from an earlier checkout
