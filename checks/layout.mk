@@ -128,3 +128,16 @@ check-layout-selftest:
 	  $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/selftest_wiring.tcl > $(SELFTEST_OUT)/wiring_cut_build.log 2>&1
 	$(call must_fail,wiring_cut,^FAIL: 1 clock nets differ,$(SELFTEST_MAKE) check-clock-wiring WIRING_DB=$(SELFTEST_OUT)/wiring_cut.odb)
 	@echo "PASS: every layout check failed on its bad input"
+
+# A figure, not a check: cell outputs over 0.8, 1.0 and 1.5 ns of transition
+# at the slow corner, on a sign-off run's netlist and extracted parasitics
+SLEW_RUN ?= build/signoff/yarra_xip
+SLEW_NAME = slew_figures_$(notdir $(SLEW_RUN))
+
+.PHONY: slew-figures
+slew-figures:
+	@mkdir -p $(LAYOUT_OUT)/$(SLEW_NAME)
+	@SLEW_NETLIST=$(SLEW_RUN)/layout/final.v SLEW_SPEF=$(SLEW_RUN)/parasitics/slow_1p08V_125C.spef \
+	  FLOW_SDC=$(LAYOUT_ROOT)/flow/sdc/yarra_xip.sdc SLEW_TSV=$(LAYOUT_OUT)/$(SLEW_NAME).tsv \
+	  SLEW_REPORTS=$(LAYOUT_OUT)/$(SLEW_NAME) sta -no_init -exit $(LAYOUT_CHECKS)/slew_figures.tcl \
+	  > $(LAYOUT_OUT)/$(SLEW_NAME).log 2>&1; status=$$?; grep -E '^over|Error' $(LAYOUT_OUT)/$(SLEW_NAME).log; exit $$status

@@ -139,6 +139,7 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (De
 | `make picture` | the layout picture |
 | `make trunk-spacing` | the count of wire segments closer to a clock trunk than its spacing rule (`SPACING_DB` names the database) |
 | `make density` | each layer's density by the kit's density rules (`DENSITY_GDS` names the GDS) |
+| `make slew-figures` | the count of cell outputs over 0.8, 1.0 and 1.5 ns of transition at the slow corner, on a sign-off run's netlist and extracted parasitics (`SLEW_RUN` names the run's folder) |
 | `make handoff` | the hand-off views of both revisions into build/handoff/, read back once |
 | `make eco-bench` | the ECO revision's testbench on the patched sources (`make eco-src` writes them) |
 | `make eco-gds` | the ECO revision: its synthesis, the patch of the routed base database, routing with the clock wiring held, the timing repair of the nets the ECO changed or rerouted (stage 7_3_repair, figures in build/eco/yarra_xip/reports/7_3_repair_figures.tsv) and GDS |
