@@ -7,10 +7,10 @@ or west edge, the supplies are TopMetal1 stripes, and everything on TopMetal2 be
 ports and registers do is specified in the interface document. Measured figures below name the run that
 measured them, and the record of that run has the detail.
 
-Run R17 built both revisions from a fresh clone with an empty build folder and signed both off. Run R18 kept
-R17's base layout and built the ECO revision again with routing that keeps the clock trunks' spacing above
-Metal2, and signed both off. The views of release 1.2 come from R18's build. The ECO revision is built on the
-base's routed database by the same flow (see ECO revision below).
+Run R20 built both revisions of release 1.3, with a transition limit of 1.0 ns on every pin and a timing
+repair after the ECO's routing, and signed both off with the release bars. The views of release 1.3 come from
+R20's build. The ECO revision is built on the base's routed database by the same flow (see ECO revision
+below).
 
 Outline and pins
 ----------------
@@ -432,7 +432,7 @@ folder.
 
 The base revision's views are written from ``build/yarra_xip/6_final.odb`` and its GDS, and the ECO revision's
 from ``build/eco/yarra_xip/6_eco.odb``, which ``make eco-gds`` builds on the base's routed database. The views
-of release 1.2 come from the build of run R18. Where that database is missing, ``make handoff``
+of release 1.3 come from the build of run R20. Where that database is missing, ``make handoff``
 stops at the revision with a message naming the file.
 
 Some figures in the views are estimates, and the timing models leave some things out:
@@ -475,13 +475,13 @@ Its seven new flops (PLAIN_BOOT and its read-back flop on ``clk_apb``, the core'
 each of the four fill-buffer entries on ``clk_core``) hang on existing clock leaves and join existing scan
 chains of their own clock. Chain 8 therefore has two flops more than in the base, and the ``clk_core`` chains
 five more between them. The ECO revision has its own sign-off configuration with the same locked limits, and
-run R18 signed it off on a routed database that the flow rebuilt with ``make eco-gds``.
+run R20 signed it off on a routed database that the flow built with ``make eco-gds``.
 
 Two things differ for the chip beyond the register. Port ``apb_pwdata[2]`` drives two input buffers in the ECO
 revision, because the port's own buffer already drove the fanout limit of eight loads when the new logic needed
 the bit. Its pin capacitance is therefore one buffer input higher, as the ECO revision's Liberty models show.
 The clock tree's cells, pins and wiring are frozen. The ECO's routing holds the wiring of every clock net as the
-base has it, and only the seven leaves that take the new flops are routed again (runs R16 to R18). Signal wiring
+base has it, and only the seven leaves that take the new flops are routed again (runs R16 to R20). Signal wiring
 near the patch is routed again as well, so chip timing must use the ECO revision's SPEF and models, not the base's.
 After its routing, the ECO revision's timing repair (stage 7_3_repair) reads setup, hold, transition and
 capacitance on sign-off's extraction and repairs the misses on the nets that the ECO changed or rerouted, by

@@ -198,3 +198,13 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - 0
      - not given
      - not given
+   * - R20 release 1.3: transition limit of 1.0 ns and the ECO's repair after routing (r20_release_1_3.rst)
+     - eff9c4b
+     - both: whole sign-off run (SIGNOFF PASS), release bars, own checks, views read back
+     - +0.227 (base), +0.227 (ECO)
+     - 0
+     - +0.060 (base), +0.060 (ECO)
+     - 0
+     - 0
+     - 52,999 (base), 53,326 (ECO)
+     - 60.2% (base), 60.3% (ECO)

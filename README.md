@@ -9,79 +9,83 @@ on IHP SG13G2 at 140 MHz.
 
 ![Placed layout, cells coloured by unit](doc/layout.png)
 
-The picture shows the routed base layout of run R17 (a fresh clone of commit 95d8367, built from an empty build
-folder): decrypt engine red, fill buffers blue, tweak encryptor green, AXI read unit orange, cache control
-purple, APB grey, logic shared between units yellow, SRAM macros light grey.
+The picture shows the routed base layout of run R20 (commit eff9c4b's flow): decrypt engine red, fill buffers
+blue, tweak encryptor green, AXI read unit orange, cache control purple, APB grey, logic shared between units
+yellow, SRAM macros light grey.
 
-**Status: release 1.2 does not yet hold on every machine.** Run R19 built commit 51b6d40 (release 1.2's code)
-from an empty build folder on a second machine of the same kind. The base revision gave SIGNOFF PASS (setup
-slack +0.105 ns), but the ECO revision failed sign-off on setup alone (-0.042 ns at the slow corner, 4 of
-10,205 endpoints), on a base net of 2.4 ns slew whose load the ECO's routing had raised, with no repair after
-that routing (runs/r19_second_machine_build.rst). The two machines' builds part at stage 4_3_repair. Runs R17
-and R18 on this machine gave SIGNOFF PASS for both revisions with every own check passing (see Release).
+**Status: release 1.3 (runs R20 and R21).** Both revisions pass sign-off with +0.227 ns of setup slack at the
+slow corner and no cell output over the new 1.0 ns transition limit (run R20, runs/r20_release_1_3.rst).
+Run R21, one `make signoff` of the same commit from a fresh clone with an empty build folder, was still running when this was written. Release 1.2 did not hold on every machine: run R19 built it from an empty build folder on a second
+machine, and its ECO revision failed setup by 0.042 ns on a base net of 2.4 ns transition whose load the ECO's
+routing had raised (runs/r19_second_machine_build.rst). Release 1.3 sets a transition limit in the SDC, which
+the flow repairs to from placement on and sign-off holds, and adds a timing repair after the ECO's routing.
 
 ## Targets and results
 
-The base revision's figures come from run R17 (commit 95d8367, a fresh clone with an empty build folder), and
-R18 kept that layout and repeated every figure. The ECO revision's come from run R18 (commit 3a1c667). Timing is
-sign-off's: extracted parasitics, 5% OCV, slow, typical and fast corners, each mode alone. runs/signoff.csv
-holds R18's recorded figures (runs/r17_clean_make_signoff.rst, runs/r18_trunk_spacing_held.rst).
+Both revisions' figures come from run R20 (commit eff9c4b's flow, every stage built in the main checkout, with
+synthesis of the same inputs' hash taken from R17). Timing is sign-off's: extracted parasitics, 5% OCV, slow,
+typical and fast corners, each mode alone. runs/signoff.csv holds R20's recorded figures.
 
-| Target | Limit | Base (R17) | ECO (R18) | Source |
+| Target | Limit | Base (R20) | ECO (R20) | Source |
 |---|---|---|---|---|
-| Core clock, slow corner | 140 MHz (7.142 ns) | met: worst setup slack +0.109 ns (decrypt engine round loop) | met: +0.068 ns (the same loop) | sign-off `slack` |
+| Core clock, slow corner | 140 MHz (7.142 ns) | met: worst setup slack +0.227 ns (decrypt engine round loop) | met: +0.227 ns (the same loop) | sign-off `slack` |
 | APB clock | 50 MHz | met | met | sign-off `slack` |
-| Scan shift | 25 MHz | met: worst setup slack +5.281 ns | met: +5.281 ns | sign-off `slack` |
-| Hold, every corner and mode | met | met: worst +0.053 ns, fast corner | met: +0.057 ns, fast corner | sign-off `slack` |
+| Scan shift | 25 MHz | met: worst setup slack +5.423 ns | met: +5.423 ns | sign-off `slack` |
+| Hold, every corner and mode | met | met: worst +0.060 ns, fast corner | met: +0.060 ns, fast corner | sign-off `slack` |
+| Transition | 1.0 ns on every pin (doc/plan.rst, Transition limit) | met: 0 pins over, at every corner | met: 0 pins over | sign-off `electrical` |
 | Crossings and asynchronous resets | 7.0 ns | met | met | sign-off `slack`, `crossings` |
 | Hit latency, AR to first R beat | 5 cycles | 4 | 4 | bench `latency` |
 | Miss latency, last ciphertext beat to R | 14 cycles | 13 | 13 | bench `latency` |
 | Sustained sequential misses | 22 cycles per line | 22.0 | 22.0 | bench `workload` |
-| Outline | 1.6:1, long edge north, 52% | 2116.80 x 1323.00 um (1.600), 52.2% at the floorplan, 59.5% placed | the same outline, 59.7% placed | sign-off `goals`, own count |
-| Size (an estimate) | about 32,000 placed cells | 51,955 placed, 40,669 synthesized logic cells and flops (doc/plan.rst, Planned size) | 52,282 placed | sign-off `size`, `placement` |
-| Static IR drop, fed at assumed chip straps | 3% per rail | 0.13% (1.6 mV, VSS) at assumed 100 um TopMetal2 straps (doc/integration.rst) | 0.13% (1.6 mV) | sign-off `ir` |
-| Power at the workload | none | 44.3 mW at 140 MHz, typical corner, of which the clock 9.6 mW | 44.6 mW, of which the clock 9.65 mW | sign-off `power` |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 14 of 14 bench items, lines 99.2%, branches 98.7%, mutants 29 of 30 and 20 of 20 | 16 of 16 bench items, lines 99.2%, branches 98.7%, mutants 96.7% and 100% | sign-off `bench`, `coverage`, `mutants` |
-| ECO size | at most 400 cells added or moved | | 323 added, 0 moved (1 tie cell removed, 0 resized, 992 nets rerouted) | sign-off `frozen`, `goals` |
-| ECO slack into the engine's output register | none (the plan keeps 0.4 ns for the ECO) | +0.959 ns | +0.798 ns with the 128 selects | own `eco-timing` on sign-off's parasitics |
+| Outline | 1.6:1, long edge north, 52% | 2116.80 x 1323.00 um (1.600), 52.2% at the floorplan, 60.2% placed | the same outline, 60.3% placed | sign-off `goals`, own count |
+| Size (an estimate) | about 32,000 placed cells | 52,999 placed, 40,669 synthesized logic cells and flops (doc/plan.rst, Planned size) | 53,326 placed | sign-off `size`, `placement` |
+| Static IR drop, fed at assumed chip straps | 3% per rail | 0.17% (2.0 mV, VSS) at assumed 100 um TopMetal2 straps (doc/integration.rst) | 0.17% (2.0 mV) | sign-off `ir` |
+| Power at the workload | none | 44.6 mW at 140 MHz, typical corner, of which the clock 9.8 mW | 44.9 mW, of which the clock 9.8 mW | sign-off `power` |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 14 of 14 bench items, lines 99.2%, branches 98.7%, mutants 29 of 30 and 20 of 20 | 16 of 16 bench items, lines 99.2%, branches 98.7%, mutants 29 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| ECO size | at most 400 cells added or moved | | 325 added, 0 moved (1 tie cell removed, 0 resized, 999 nets rerouted); its repair stage found nothing to mend | sign-off `frozen`, `goals` |
+| ECO slack into the engine's output register | none (the plan keeps 0.4 ns for the ECO) | +1.473 ns | +1.075 ns with the 128 selects | own `clock-figures`, `eco-timing` on sign-off's parasitics |
 
 `SBOX_COLUMNS` is 16 rather than 8 because at 8 an isolated sequential miss from a 200 MB/s flash misses the
 14-cycle latency (doc/design_review.rst, case S4). The planned size is corrected in doc/plan.rst.
 
 ## What is closed and what is open
 
-Closed in run R17 for the base revision, from a clean checkout: every sign-off check (function, logic, timing,
-layout, DRC with the kit's deck, LVS, IR drop and power) and the project's own checks (scan shift through all
-nine chains, four-state reset, nothing on TopMetal2, free slots on the clock leaves of the ECO, clock figures).
-The ECO reserve, the setup slack into the engine's output register, is +0.959 ns against the plan's 0.4 ns.
+Closed in run R20 for the base revision: every sign-off check (function, logic, timing with the 1.0 ns
+transition limit, layout, DRC with the kit's deck, LVS, IR drop and power), the release bars, and the project's
+own checks (scan shift through all nine chains, four-state reset, nothing on TopMetal2, free slots on the clock
+leaves of the ECO, clock figures). The ECO reserve, the setup slack into the engine's output register, is
++1.473 ns against the plan's 0.4 ns.
 
-Closed in run R18 for the ECO revision: every sign-off check, with the base's ports, pins, pin order, outline
-and clock tree frozen, its scan shift and four-state reset on the ECO's netlist, and the project's check that
-every clock net keeps the base's wiring (1,326 nets, and 7 leaves routed again for their new flops). Its patch
-adds 323 cells and moves none, and its routing ends without a router violation. Both revisions' hand-off views
-were written and read back.
+Closed in run R20 for the ECO revision: every sign-off check and the release bars, with the base's ports, pins,
+pin order, outline and clock tree frozen, its scan shift and four-state reset on the ECO's netlist, and the
+project's check that every clock net keeps the base's wiring (1,328 nets, and 7 leaves routed again for their
+new flops). Its patch adds 325 cells and moves none, its routing ends without a router violation, and its
+repair stage after routing (7_3_repair) found no miss on the ECO's nets. Both revisions' hand-off views were
+written and read back.
 
 Open, or met only in part:
 
 - The clock trunks carry a double-spacing rule (0.42 um), which the router does not keep on Metal2 beside cell
-  pins. 158 wire segments of other nets lie closer to a trunk than that in the base (R17) and 197 in the ECO
-  (R18), all on Metal2 (`make trunk-spacing`; R17's ECO had 416). Each keeps at least the layer's spacing, and
-  sign-off times both revisions with their extracted coupling.
-- The clock skew over the core registers is 0.289 ns at the slow corner, above the 0.2 ns that the plan aims
-  at. It is not a limit of the specification, and sign-off's clock checks pass.
-- The SRAMs are clocked 0.652 ns ahead of the registers. Balanced read and write slack would need 0.112 ns
-  (read +1.447 ns, write +0.367 ns). Both sides pass, and the tree is frozen for the ECO, so it stays.
+  pins. 58 wire segments of other nets lie closer to a trunk than that in the base and 114 in the ECO (R20),
+  all on Metal2 (`make trunk-spacing`; release 1.2 had 158 and 197). Each keeps at least the layer's spacing,
+  and sign-off times both revisions with their extracted coupling.
+- The clock skew over the core registers is 0.358 ns at the slow corner (R20; 0.289 ns in release 1.2), above
+  the 0.2 ns that the plan aims at. It is not a limit of the specification, and sign-off's clock checks pass.
+- The SRAMs are clocked 0.646 ns ahead of the registers. Balanced read and write slack would need 0.055 ns
+  (read +1.446 ns, write +0.264 ns). Both sides pass, and the tree is frozen for the ECO, so it stays.
 - The block has no metal fill, and sign-off's DRC leaves out the density rules. The kit's density rules, run on
   the base GDS of R17 (`make density`), find every layer below its minimum (Metal1 26.8%, Metal2 to Metal5 14.0%
   to 22.9%, TopMetal1 5.6%) and none above its maximum, so the chip's fill must cover the block
-  (doc/integration.rst, Keep-outs).
+  (doc/integration.rst, Keep-outs). They were not run again on R20's GDS.
 - The one surviving mutant changes two word selects inside the block, only while no logic reads them.
   `make mutant-proof` proves this part by part, and the step from the parts to the block's ports is argued
   (doc/test_plan.rst, The surviving mutant).
-- In a mutant draw with seed 8 the `resets` run fails with no mutant switched on ("PREADY not low right after the
-  APB reset was asserted"). The cause is a race: the bench asserts the APB reset exactly on an APB clock edge,
-  and in the netlist that the mutant harness simulates, PREADY falls in the same time step as the bench's check
-  (doc/test_plan.rst, Known miss). The bench is not changed.
+- Two builds of one commit are not bit-equal: R17 and R19, on two machines, part at stage 4_3_repair. On one
+  machine R20 and R21 write 5_1_grt databases that differ in their bytes, yet their routed databases hold the
+  same cells and the same wiring on every net. The repairs on the routed database take each build to its own
+  margin (doc/plan.rst, Setup margin).
+- The hand-off LEF's antenna metal areas are read back against the routed database only, with the same
+  decoder of its wiring, not against the GDS (doc/integration.rst).
 
 The limits in signoff/ are the specification's, and none is relaxed.
 
@@ -89,25 +93,36 @@ The limits in signoff/ are the specification's, and none is relaxed.
 
 | Release | Commit | Run | Base | ECO | Open items |
 |---|---|---|---|---|---|
+| 1.3 | eff9c4b | R20 (layouts, release bars, views); R21 (`make signoff`, fresh clone of eff9c4b, empty build folder) | SIGNOFF PASS, release bars PASS, setup +0.227 ns; R21: not finished | SIGNOFF PASS, release bars PASS, setup +0.227 ns; R21: not finished | R21's `make signoff` not finished |
 | 1.2 | 3a1c667 | R18 (`make signoff`, fresh clone, R17's base stages kept); R19 (fresh clone of 51b6d40, empty build folder, second machine) | SIGNOFF PASS, release bars PASS; R19: SIGNOFF PASS | SIGNOFF PASS, release bars PASS; R19: SIGNOFF FAIL, setup -0.042 ns | R19: the ECO revision fails setup on a second machine |
 | 1.1 | 95d8367 | R17 (`make signoff`, fresh clone, empty build folder) | SIGNOFF PASS, release bars PASS | SIGNOFF PASS, release bars PASS | none that sign-off or the own checks fail |
 | 1.0 | e4aab17 | R15 | SIGNOFF PASS, release bars PASS (R14) | SIGNOFF PASS, release bars PASS (R14) | the ECO's clock-wiring check |
 
-Release 1.2 is commit 3a1c667. Its base revision is that of release 1.1, and its ECO revision's routing also keeps
-the clock trunks' spacing above Metal2. Run R18 ran `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of it
-with a copy of R17's build folder, so every base stage kept R17's database by the content of its inputs and the
-ECO's routing, final and GDS stages ran again. Both revisions gave SIGNOFF PASS with the figures in
-runs/signoff.csv, and the project's own checks passed, the ECO's clock-wiring check among them. `signoff run
---release` ran on both configurations from the main checkout, with the locked limits compared, on R18's
-layouts, and both gave SIGNOFF PASS. For a design of over 10,000 cells the release DRC leaves out the kit's
-extra rules, which the recorded runs ran and passed. The ECO's hand-off views were written from R18's build and
-read back (READBACK PASS), and the base's are R17's. Later commits change only documents, runs/ and the
-project's own checks.
+Release 1.3's base figures before and after, with sign-off's parasitics at the slow corner (release 1.2's base
+is R17's layout, runs/r20_release_1_3.rst):
 
-Release 1.1 (commit 95d8367) was the first built and signed off from an empty build folder in one run (R17).
-Release 1.0 (commit e4aab17, run R15) failed the ECO revision's own clock-wiring check, because its routing gave
-246 clock nets other wiring than the base's. The items under "Open, or met only in part" above stand for every
-release.
+| Base figure | Release 1.2 (R17) | Release 1.3 (R20) |
+|---|---|---|
+| Setup, worst | +0.109 ns | +0.227 ns |
+| Hold, worst | +0.053 ns | +0.060 ns |
+| Cell outputs over 1.0 ns of transition (`make slew-figures`) | 298 (17 over 1.5 ns, worst 2.02 ns) | 0 (worst 0.80 ns) |
+| Power at the workload | 44.34 mW | 44.61 mW |
+| Placed cells | 51,955 | 52,999 |
+| ECO reserve | +0.959 ns | +1.473 ns |
+
+Release 1.3's layouts are commit eff9c4b's, built in run R20: every base stage by `make gds` in the main
+checkout, with synthesis of the same inputs' hash taken from R17, and the ECO by `make eco-gds`. `signoff run
+--record` and then `signoff run --release` ran on both configurations with the locked limits compared, and
+both gave SIGNOFF PASS; the own checks and the ECO's gate-level checks passed; `make handoff` wrote the views
+of both, and both read back (READBACK PASS). Later commits change only documents, runs/ and the project's own
+figures.
+
+Release 1.2 (commit 3a1c667, runs R18 and R19) kept release 1.1's base and held the clock trunks' spacing
+above Metal2 in the ECO's routing; both revisions gave SIGNOFF PASS and the release bars on this machine, and
+its ECO revision failed setup on a second machine (R19). Release 1.1 (commit 95d8367) was the first built and
+signed off from an empty build folder in one run (R17). Release 1.0 (commit e4aab17, run R15) failed the ECO
+revision's own clock-wiring check, because its routing gave 246 clock nets other wiring than the base's. The
+items under "Open, or met only in part" above stand for every release.
 
 ## RTL freeze
 
