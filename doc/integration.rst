@@ -153,7 +153,7 @@ sg13g2_tielo alone and is constant. ``make handoff-check`` computes every pin's 
 database and compares them with the LEF.
 
 The block carries no metal fill, and the sign-off's DRC leaves out the density rules. The kit's density rules,
-run on the base GDS of run R17 with ``make density``, find every layer below its minimum and none above its
+run on the base GDS of run R20 with ``make density``, find every layer below its minimum and none above its
 maximum, so the chip's fill must cover the block's outline as well:
 
 .. list-table::
@@ -164,15 +164,15 @@ maximum, so the chip's fill must cover the block's outline as well:
      - Kit's range
      - 800 x 800 um windows below 25%
    * - Activ
-     - 30.7%
+     - 30.9%
      - 35% to 55%
      -
    * - GatPoly
-     - 19.5%
+     - 19.4%
      - at least 15%
      -
    * - Metal1
-     - 26.8%
+     - 27.0%
      - 35% to 60%
      - 3
    * - Metal2
@@ -180,15 +180,15 @@ maximum, so the chip's fill must cover the block's outline as well:
      - 35% to 60%
      - 15
    * - Metal3
-     - 22.9%
+     - 23.1%
      - 35% to 60%
-     - 9
+     - 8
    * - Metal4
-     - 17.0%
+     - 16.9%
      - 35% to 60%
      - 12
    * - Metal5
-     - 14.0%
+     - 13.8%
      - 35% to 60%
      - 15
    * - TopMetal1

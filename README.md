@@ -74,9 +74,9 @@ Open, or met only in part:
 - The SRAMs are clocked 0.646 ns ahead of the registers. Balanced read and write slack would need 0.055 ns
   (read +1.446 ns, write +0.264 ns). Both sides pass, and the tree is frozen for the ECO, so it stays.
 - The block has no metal fill, and sign-off's DRC leaves out the density rules. The kit's density rules, run on
-  the base GDS of R17 (`make density`), find every layer below its minimum (Metal1 26.8%, Metal2 to Metal5 14.0%
-  to 22.9%, TopMetal1 5.6%) and none above its maximum, so the chip's fill must cover the block
-  (doc/integration.rst, Keep-outs). They were not run again on R20's GDS.
+  the base GDS of R20 (`make density`), find every layer below its minimum (Metal1 27.0%, Metal2 to Metal5 13.8%
+  to 23.1%, TopMetal1 5.6%) and none above its maximum, so the chip's fill must cover the block
+  (doc/integration.rst, Keep-outs). They were not run on the ECO's GDS.
 - The one surviving mutant changes two word selects inside the block, only while no logic reads them.
   `make mutant-proof` proves this part by part, and the step from the parts to the block's ports is argued
   (doc/test_plan.rst, The surviving mutant).
