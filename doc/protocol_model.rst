@@ -332,20 +332,25 @@ Decisions the models forced
 The protocol text leaves the points below open. Each decision is built into
 the models and must be carried into the specification and the RTL.
 
-#. The invalidate toggles across a one-sided reset. The RTL does not clear
-   the toggles across domains as the models do. It closes the same case by
-   timing, which the models leave out: the APB side holds PREADY low after
-   its reset until its STATUS and done synchronizers hold the core's values,
-   so no access is decided on the reset values, and the core reaches ENABLED
-   only after a walk of 256 cycles that follows every core reset, while the
-   toggles settle within three cycles. The bench run ``review`` replays the
-   counterexample (APB reset right after an INVALIDATE, then ENABLE, cached
-   lines, new flash contents, INVALIDATE, and a check of every read).
+#. The invalidate toggles across a one-sided reset. The RTL clears them as
+   the models do. The APB request register and its done synchronizer, and
+   the core's request synchronizer and done flop, are reset asynchronously
+   by either reset and released through a reset synchronizer in their own
+   clock domain. Where the models abandon a running walk, the RTL starts
+   its wait and walk again after an APB reset, which only adds a walk
+   before the disable that the reset causes. The bench run ``review``
+   replays the counterexample (APB reset right after an INVALIDATE, then
+   ENABLE, cached lines, new flash contents, INVALIDATE, and a check of
+   every read), and the ``resets`` run checks STATUS.INVALIDATING and the
+   INVALIDATE write during and after a reset of each side alone.
 #. ENABLE is a level. DISABLED with ENABLE high starts ENABLING (key copy
    first). ENABLING with ENABLE low returns to DISABLED at once. ENABLED with
    ENABLE low enters DRAINING. DRAINING ignores ENABLE and ends in DISABLED
    when every entry is free and no pin is held, so a rise during DRAINING
-   starts ENABLING only after that.
+   starts ENABLING only after that. In the models a pin or reader is
+   released when R has returned the segment. The RTL releases it when the
+   last beat is read, up to four beats ahead of R, so its DRAINING also
+   waits until R has taken every beat of a HIT or ENTRY segment.
 #. STATUS.ENABLED reads 1 in ENABLED and DRAINING and 0 in DISABLED and
    ENABLING. A new ENABLE or key write is taken only while STATUS.ENABLED
    equals CTRL.ENABLE. After an APB reset the STATUS copy reads 0 although
@@ -377,9 +382,9 @@ the models and must be carried into the specification and the RTL.
    engine take any ready block (critical block first within an entry), and
    the pipeline model takes the lowest-numbered entry.
 #. A 4-cycle core reset (28.6 ns) is shorter than the APB side's two-flop
-   synchronizer (40 ns), so the APB side may miss the reset pulse itself.
-   It sees the reset's effect instead: STATUS.ENABLED stays 0 from the reset
-   until the core has enabled again, which takes at least 270 core cycles,
-   and a done toggle that the reset clears is set again by the core within
-   a few cycles. The RTL therefore does not reset the APB side's copies from
-   the core reset.
+   synchronizer (40 ns), so the APB side could miss the reset pulse if it
+   sampled it. The invalidate toggles take either reset asynchronously
+   (decision 1), which needs no sampling. STATUS.ENABLED is not reset from
+   the core reset. The APB side sees its effect instead, because
+   STATUS.ENABLED stays 0 from the reset until the core has enabled again,
+   which takes at least 270 core cycles.

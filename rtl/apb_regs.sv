@@ -6,6 +6,7 @@
 module apb_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         handshake_rst_n,
   input  logic         scan_en,
 
   input  logic         apb_psel,
@@ -66,7 +67,7 @@ module apb_regs (
 
   sync_bit done_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (handshake_rst_n),
     .d     (invalidate_done),
     .q     (done_seen)
   );
@@ -141,9 +142,15 @@ module apb_regs (
   always_ff @(posedge ctrl_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_enable <= 1'b0;
-      invalidate_request <= 1'b0;
     end else begin
       ctrl_enable <= apb_pwdata[CtrlEnable];
+    end
+  end
+
+  always_ff @(posedge ctrl_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      invalidate_request <= 1'b0;
+    end else begin
       invalidate_request <= invalidate_request ^ apb_pwdata[CtrlInvalidate];
     end
   end

@@ -54,6 +54,8 @@ module axi_read (
 
   // Pin release, one pulse from a flop per HIT segment in lookup order, after its last read is accepted
   output logic         pin_release,
+  // Beats of HIT and ENTRY segments that have left the segment queue but are not yet taken on R
+  output logic         enabled_beats_pending,
 
   // Fill buffer blocks, index {entry, block}; done means plaintext stored or error known, error is valid
   // from the block's engine output on, and both clear when the entry is allocated
@@ -548,6 +550,10 @@ module axi_read (
   // R buffer: reads in flight, skid and output register
 
   beat_t       skid [3];
+  logic [2:0]  skid_enabled;
+  logic        out_enabled;
+  logic        beat_in_enabled;
+  logic        out_next_enabled;
   logic [1:0]  skid_read;
   logic [1:0]  skid_write;
   logic        out_free;
@@ -596,27 +602,34 @@ module axi_read (
     end
   end
 
+  // A beat of a HIT or ENTRY segment was looked up while the core was enabled; ERROR beats were not
+  assign beat_in_enabled = pending2 || entry_fire;
+
   assign out_free = !axi_rvalid || axi_rready;
   assign skid_pop = out_free && (skid_count != 2'd0);
   assign skid_push = beat_in_valid && !(out_free && (skid_count == 2'd0));
   assign out_next = (skid_count != 2'd0) ? skid[skid_read] : beat_in;
+  assign out_next_enabled = (skid_count != 2'd0) ? skid_enabled[skid_read] : beat_in_enabled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_read <= 2'd0;
       skid_write <= 2'd0;
       skid_count <= 2'd0;
+      skid_enabled <= 3'b000;
       for (int i = 0; i < 3; i++) begin
         skid[i] <= '0;
       end
     end else begin
-      if (skid_push) begin
-        skid[skid_write] <= beat_in;
-        skid_write <= (skid_write == 2'd2) ? 2'd0 : skid_write + 2'd1;
+      if (skid_pop) begin
+        skid_enabled[skid_read] <= 1'b0;
+        skid_read <= (skid_read == 2'd2) ? 2'd0 : skid_read + 2'd1;
       end
 
-      if (skid_pop) begin
-        skid_read <= (skid_read == 2'd2) ? 2'd0 : skid_read + 2'd1;
+      if (skid_push) begin
+        skid[skid_write] <= beat_in;
+        skid_enabled[skid_write] <= beat_in_enabled;
+        skid_write <= (skid_write == 2'd2) ? 2'd0 : skid_write + 2'd1;
       end
 
       skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
@@ -630,13 +643,17 @@ module axi_read (
       axi_rdata <= 64'h0;
       axi_rresp <= 2'b00;
       axi_rlast <= 1'b0;
+      out_enabled <= 1'b0;
     end else if (out_free) begin
       axi_rvalid <= (skid_count != 2'd0) || beat_in_valid;
+      out_enabled <= ((skid_count != 2'd0) || beat_in_valid) && out_next_enabled;
       axi_rid <= out_next.id;
       axi_rdata <= out_next.data;
       axi_rresp <= {out_next.error, 1'b0};
       axi_rlast <= out_next.last;
     end
   end
+
+  assign enabled_beats_pending = (pending1 && !pending1_spec) || (pending2 && !pending2_spec) || (skid_enabled != 3'b000) || (axi_rvalid && out_enabled);
 
 endmodule

@@ -7,6 +7,7 @@
 module cache_ctrl (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                handshake_rst_n,
   input  logic                scan_en,
 
   // Control from and to the APB side, synchronized
@@ -38,8 +39,9 @@ module cache_ctrl (
   input  logic [1:0]          beat_read_word,
   output logic [63:0]         beat_read_data,
 
-  // Pins
+  // Pins, and beats of lines looked up while enabled that R has not yet taken
   input  logic                pin_release,
+  input  logic                enabled_beats_pending,
 
   // Fill buffer entries
   input  logic [3:0]          entry_live,
@@ -106,6 +108,9 @@ module cache_ctrl (
   logic         key_wait;
   logic [1:0]   invalidate_state;
   logic         request_seen;
+  logic         handshake_live;
+  logic         request_restart;
+  logic         drain_done;
   logic [7:0]   walk_set;
   logic         enable_walk;
   logic         walk_active;
@@ -186,6 +191,9 @@ module cache_ctrl (
   assign enable_walk = (state == StateEnabling) && !key_wait;
   assign walk_active = enable_walk || (invalidate_state == InvalidateWalk);
 
+  // A disable ends only when R has taken every beat of the lines looked up before it
+  assign drain_done = (entry_live == 4'h0) && (pin_count == 3'd0) && !enabled_beats_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= StateStart;
@@ -225,7 +233,7 @@ module cache_ctrl (
           end
         end
         StateDraining: begin
-          if ((entry_live == 4'h0) && (pin_count == 3'd0)) begin
+          if (drain_done) begin
             state <= StateDisabled;
           end
         end
@@ -236,38 +244,44 @@ module cache_ctrl (
     end
   end
 
+  // Invalidate handshake. Either reset clears the request synchronizer and the done toggle, and
+  // handshake_live stays low until that reset is released, so a wait or walk in progress starts over.
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      handshake_live <= 1'b0;
+    end else begin
+      handshake_live <= 1'b1;
+    end
+  end
+
+  assign request_restart = (invalidate_request != request_seen) || !handshake_live;
+
   // Invalidate: a change of the request while waiting or walking starts over
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       invalidate_state <= InvalidateIdle;
-      invalidate_done <= 1'b0;
       request_seen <= 1'b0;
     end else begin
       request_seen <= invalidate_request;
-      if ((state == StateDraining) && (entry_live == 4'h0) && (pin_count == 3'd0)) begin
+      if ((state == StateDraining) && drain_done) begin
         invalidate_state <= InvalidateIdle;
       end else begin
         case (invalidate_state)
           InvalidateIdle: begin
-            if (invalidate_request != invalidate_done) begin
-              if ((state == StateEnabled) || (state == StateDraining)) begin
-                invalidate_state <= InvalidateWait;
-              end else begin
-                invalidate_done <= invalidate_request;
-              end
+            if ((invalidate_request != invalidate_done) && ((state == StateEnabled) || (state == StateDraining))) begin
+              invalidate_state <= InvalidateWait;
             end
           end
           InvalidateWait: begin
-            if ((invalidate_request == request_seen) && (entry_live == 4'h0)) begin
+            if (!request_restart && (entry_live == 4'h0)) begin
               invalidate_state <= InvalidateWalk;
             end
           end
           InvalidateWalk: begin
-            if (invalidate_request != request_seen) begin
+            if (request_restart) begin
               invalidate_state <= InvalidateWait;
             end else if (walk_fire && (walk_set == 8'hff)) begin
               invalidate_state <= InvalidateIdle;
-              invalidate_done <= invalidate_request;
             end
           end
           default: begin
@@ -275,6 +289,21 @@ module cache_ctrl (
           end
         endcase
       end
+    end
+  end
+
+  // Done toggle: at once when the core is not enabled, else at the end of the walk
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      invalidate_done <= 1'b0;
+    end else if ((state == StateDraining) && drain_done) begin
+      invalidate_done <= invalidate_done;
+    end else if (invalidate_state == InvalidateIdle) begin
+      if ((invalidate_request != invalidate_done) && (state != StateEnabled) && (state != StateDraining)) begin
+        invalidate_done <= invalidate_request;
+      end
+    end else if ((invalidate_state == InvalidateWalk) && !request_restart && walk_fire && (walk_set == 8'hff)) begin
+      invalidate_done <= invalidate_request;
     end
   end
 
@@ -309,7 +338,7 @@ module cache_ctrl (
   assign install_done = install_fire;
   assign install_way = entry_way[install_entry];
   assign install_set = entry_line[install_entry][7:0];
-  assign walk_fire = tag_port_idle && !install_pending && walk_active && !(invalidate_state == InvalidateWalk && invalidate_request != request_seen);
+  assign walk_fire = tag_port_idle && !install_pending && walk_active && !((invalidate_state == InvalidateWalk) && request_restart);
   assign retry_fire = tag_port_idle && !install_pending && !walk_active && retry_pending && accepting;
 
   // The engine output register owns the data macros in its valid cycle, so no lookup or beat read starts then
@@ -452,7 +481,9 @@ module cache_ctrl (
 
   always_comb begin
     allocating = 1'b0;
-    if (state != StateEnabled) begin
+    if ((state != StateEnabled) && enable && (state != StateDraining)) begin
+      kind = ResultStall;
+    end else if (state != StateEnabled) begin
       kind = ResultError;
     end else if (hit) begin
       kind = ResultHit;

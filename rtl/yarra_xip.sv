@@ -51,6 +51,9 @@ module yarra_xip #(
   // Resets
   logic core_rst_n;
   logic apb_rst_n;
+  logic handshake_rst_in_n;
+  logic core_handshake_rst_n;
+  logic apb_handshake_rst_n;
 
   // APB side
   logic         ctrl_enable;
@@ -79,6 +82,7 @@ module yarra_xip #(
   logic [1:0]   beat_read_word;
   logic [63:0]  beat_read_data;
   logic         pin_release;
+  logic         enabled_beats_pending;
 
   // Entry state from fill_buffer, all from flops; a live entry is any entry not free, and its set is
   // line[7:0]. Block flags are indexed {entry, block}: done is set when the plaintext is in the entry
@@ -162,10 +166,29 @@ module yarra_xip #(
     .rst_out_n (apb_rst_n)
   );
 
+  // The invalidate request and done toggles are cleared by either reset on both sides, so a reset of
+  // one side alone leaves them equal
+  assign handshake_rst_in_n = rst_core_n && rst_apb_n;
+
+  reset_sync core_handshake_reset_sync (
+    .clk       (clk_core),
+    .rst_in_n  (handshake_rst_in_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_handshake_rst_n)
+  );
+
+  reset_sync apb_handshake_reset_sync (
+    .clk       (clk_apb),
+    .rst_in_n  (handshake_rst_in_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (apb_handshake_rst_n)
+  );
+
   // APB registers
   apb_regs apb_regs (
     .clk                (clk_apb),
     .rst_n              (apb_rst_n),
+    .handshake_rst_n    (apb_handshake_rst_n),
     .scan_en            (scan_en),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
@@ -194,7 +217,7 @@ module yarra_xip #(
 
   sync_bit invalidate_sync (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
+    .rst_n (core_handshake_rst_n),
     .d     (invalidate_request),
     .q     (invalidate_seen)
   );
@@ -232,6 +255,7 @@ module yarra_xip #(
     .beat_read_word    (beat_read_word),
     .beat_read_data    (beat_read_data),
     .pin_release       (pin_release),
+    .enabled_beats_pending (enabled_beats_pending),
     .entry_block_done  (entry_block_done),
     .entry_block_error (entry_block_error),
     .entry_read_entry  (entry_read_entry),
@@ -248,6 +272,7 @@ module yarra_xip #(
   cache_ctrl cache_ctrl (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .handshake_rst_n    (core_handshake_rst_n),
     .scan_en            (scan_en),
     .enable             (enable_seen),
     .invalidate_request (invalidate_seen),
@@ -271,6 +296,7 @@ module yarra_xip #(
     .beat_read_word     (beat_read_word),
     .beat_read_data     (beat_read_data),
     .pin_release        (pin_release),
+    .enabled_beats_pending (enabled_beats_pending),
     .entry_live         (entry_live),
     .entry_line         (entry_line),
     .entry_way          (entry_way),

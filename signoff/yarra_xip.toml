@@ -73,13 +73,13 @@ reason = "the data key is held while ENABLE is 0 and read by the key schedule on
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["core_reset_sync.first_stage", "core_reset_sync.second_stage"]
+to = ["core_reset_sync.first_stage", "core_reset_sync.second_stage", "core_handshake_reset_sync.first_stage", "core_handshake_reset_sync.second_stage", "apb_handshake_reset_sync.first_stage", "apb_handshake_reset_sync.second_stage"]
 modes = ["func"]
-reason = "asserted asynchronously, released through reset_sync"
+reason = "asserted asynchronously, released through reset_sync in the domain of each flop it clears; the invalidate handshake is cleared by either reset in both domains"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_apb_n"]
-to = ["apb_reset_sync.first_stage", "apb_reset_sync.second_stage"]
+to = ["apb_reset_sync.first_stage", "apb_reset_sync.second_stage", "apb_handshake_reset_sync.first_stage", "apb_handshake_reset_sync.second_stage", "core_handshake_reset_sync.first_stage", "core_handshake_reset_sync.second_stage"]
 modes = ["func"]
-reason = "asserted asynchronously, released through reset_sync"
+reason = "asserted asynchronously, released through reset_sync in the domain of each flop it clears; the invalidate handshake is cleared by either reset in both domains"
