@@ -351,7 +351,8 @@ Software sequence
 -----------------
 
 #. Write KEY1 (data key) and KEY2 (tweak key), four words each, while CTRL.ENABLE is 0.
-#. Set CTRL.ENABLE and wait until STATUS.ENABLED reads 1 (about 280 core cycles).
+#. Set CTRL.ENABLE and wait until STATUS.ENABLED reads 1. A read that ends 273 core cycles plus 5 ``clk_apb``
+   cycles after the write (287 core cycles at 50 MHz) sees it.
 #. Execute from the window. To change keys, clear ENABLE, wait until STATUS.ENABLED reads 0, and start again.
 #. After the flash contents change, write CTRL.INVALIDATE and wait until STATUS.INVALIDATING reads 0.
 

@@ -8,6 +8,7 @@ plaintext. Software loads the two keys and controls the cache through an APB4 re
 
 This document gives everything that is visible at the ports and registers. The AES cipher follows FIPS 197 and
 the XTS mode follows IEEE 1619, Section 5, with a data unit of one 32-byte line.
+The 128-bit tweak value of a line is its line number (byte address bits [23:5], 0 at the window base).
 
 Clocks and resets
 -----------------
@@ -20,19 +21,22 @@ Clocks and resets
    * - ``clk_core``
      - Core clock, 140 MHz (7.142 ns). AXI, flash and all cache logic.
    * - ``clk_apb``
-     - APB clock, 50 MHz (20 ns), asynchronous to ``clk_core``.
+     - APB clock, any frequency up to 50 MHz (20 ns), in any phase to ``clk_core``.
    * - ``rst_core_n``
      - Core reset, active low, asserted asynchronously, released through a two-flop synchronizer.
    * - ``rst_apb_n``
      - APB reset, active low, asserted asynchronously, released through a two-flop synchronizer.
 
+``clk_apb`` may be stopped between APB transfers. The core does not need it.
+
 Each reset must be held low for at least 4 cycles of its own clock. That is long enough for the other clock
-domain to see the change of every signal that crosses (a 4-cycle APB reset lasts 80 ns, or 11 core cycles).
-Both resets may be asserted in any order and overlap in any way.
+domain to see the change of every signal that crosses (a 4-cycle APB reset lasts at least 80 ns, or 11 core
+cycles). Both resets may be asserted in any order and overlap in any way.
 
 While a domain is in reset and for the two cycles of its reset synchronizer after release, its ports accept
 nothing. ``axi_arready``, ``flash_rsp_ready``, ``flash_req_valid`` and ``axi_rvalid`` are low during a core
-reset. ``apb_pready`` is low during an APB reset and rises at the fifth ``clk_apb`` edge after ``rst_apb_n``
+reset, and ``axi_arready`` and ``flash_rsp_ready`` rise at the third ``clk_core`` edge after ``rst_core_n``
+rises. ``apb_pready`` is low during an APB reset and rises at the fifth ``clk_apb`` edge after ``rst_apb_n``
 rises, because the STATUS synchronizers must hold the core's values before the first access is decided. A
 master should wait for the ready signal rather than count cycles after reset.
 
@@ -40,7 +44,12 @@ A core reset alone clears the fill buffers, the AR and R queues and the LRU stat
 flight. The flash controller and the bus matrix port must therefore be reset together with the core. The tags are
 not cleared by the reset. They are written invalid by the walk that every enable runs. If ENABLE is set when the
 core leaves reset, the core copies the keys again and re-enables by itself (see Enable and disable). Reads
-accepted meanwhile wait for ENABLED. If ENABLE is clear, they are answered with SLVERR.
+accepted meanwhile, from the first cycle that ARREADY allows, wait for ENABLED. If ENABLE is clear, they are
+answered with SLVERR.
+
+Either reset alone also clears the INVALIDATE request on both sides, so STATUS.INVALIDATING reads 0 during and
+after it, and an INVALIDATE written during a core reset is taken and has no effect. The next enable empties the
+cache anyway.
 
 An APB reset alone clears CTRL, the keys and the APB side of every crossing. The core sees ENABLE fall and
 disables exactly as if software had cleared it. STATUS holds the core's state again before the first access
@@ -118,9 +127,9 @@ of the line that contains the beat's address. Byte k of a line (address line_bas
   is served as if it were legal.
 * Narrow sizes (1, 2 or 4 bytes) give several beats from one word, and each returns the whole word.
 
-A request that this block does not support is answered with ARLEN+1 beats of SLVERR and zero data. These are
-ARBURST = 3 and a WRAP burst whose length is not 2, 4, 8 or 16. ARSIZE of 4 or more cannot be expressed on a
-64-bit bus and is also answered with SLVERR.
+A request that this block does not support is answered with ARLEN+1 beats of SLVERR and zero data and makes no
+flash request. These are ARBURST = 3, a WRAP burst whose length is not 2, 4, 8 or 16, and ARSIZE of 4 or more,
+which cannot be expressed on a 64-bit bus.
 
 The response of a beat is SLVERR when either flash beat of its AES block carried an error (see Flash ports), or
 when the core was not enabled at the lookup of the beat's line (see Enable and disable). SLVERR beats carry zero
@@ -288,13 +297,15 @@ Enable and disable
 
 Software writes both keys while ENABLE is 0, sets ENABLE, and waits for STATUS.ENABLED. The core sees ENABLE
 rise through a synchronizer, copies both keys, derives the last round key of KEY1, and writes every tag of the
-cache invalid (256 sets, one per cycle). Only then does it report ENABLED. The whole sequence takes about 280 core
-cycles. Reads that reach the lookup while the core is enabling wait until it is enabled.
+cache invalid (256 sets, one per cycle). Only then does it report ENABLED. STATUS.ENABLED reads 1 in every read
+that ends at least 273 core cycles plus 5 ``clk_apb`` cycles after the CTRL write has ended (287 core cycles with
+``clk_apb`` at 50 MHz). AXI reads that reach the lookup once the core has seen ENABLE set wait until it is
+enabled.
 
 When ENABLE falls, the core stops allocating. Every line of a burst that is looked up from then on returns
 SLVERR beats, so bursts in progress complete. Lines already in flight finish with the keys they started with.
-STATUS.ENABLED falls once every fill-buffer entry is free and every cached line that was looked up before the
-fall has been returned on R. While disabled, every read is answered with SLVERR beats.
+STATUS.ENABLED falls once every fill-buffer entry is free and R has taken the last beat of every line that was
+looked up before the core saw ENABLE fall. Beats of lines looked up later do not hold it. While disabled, every read is answered with SLVERR beats.
 
 If ENABLE falls while the core is still enabling (this can happen through an APB reset), the sequence stops at
 once, and the next rise of ENABLE starts it again from the key copy. The core therefore never reports ENABLED
@@ -308,12 +319,13 @@ Invalidate
 
 Writing INVALIDATE empties the cache, for example after the flash contents have changed. The request crosses to
 the core, which stops allocating, waits until every fill-buffer entry is free, and then writes all 256 sets
-invalid. STATUS.INVALIDATING stays set until then. A read that is accepted after STATUS.INVALIDATING has
-cleared returns only data read from flash after the INVALIDATE write. Hits on lines that are already looked up
-continue during the invalidate, and misses wait for it to finish. While the core is disabled an invalidate
-completes at once, because the next enable empties the cache anyway. If an APB reset clears the request while
-the core is working on it, the core starts its wait and walk again, and STATUS.INVALIDATING clears when it is
-done.
+invalid, one per cycle. STATUS.INVALIDATING stays set until then. A read that is accepted after
+STATUS.INVALIDATING has cleared returns only data read from flash after the INVALIDATE write. Hits on lines
+that are already looked up continue during the invalidate, and misses wait for it to finish. A miss that waits
+for an invalidate returns SLVERR if the core sees ENABLE fall first. While the core is disabled an invalidate
+completes at once, because the next enable empties the cache anyway. An APB reset during an invalidate clears
+the request (see Clocks and resets) and makes the core start its wait and walk again. The disable that the
+reset causes then ends the walk as every disable does.
 
 Requests that meet
 ------------------
@@ -324,9 +336,10 @@ Several requests can involve one line, set, fill-buffer entry or macro. The outc
   hits, joins the first one's fill or waits is not visible except in timing.
 * A read of a line that is cached issues no flash request. A line leaves the cache only through a miss in its
   set, an invalidate or an enable. In a set with no fill and no cached line awaiting R, a miss replaces the least
-  recently used way (the way not most recently hit or filled). While a way is being filled, or holds a line
-  that a queued burst has hit but not yet read, the miss takes the other way or waits, so the choice of way is
-  free under contention, but a line that a queued burst has hit is never replaced before it has been read.
+  recently used way (the way not most recently hit or allocated to a fill, even one that ended in error). While
+  a way is being filled, or holds a line that a queued burst has hit but not yet read, the miss takes the other
+  way or waits, so the choice of way is free under contention, but a line that a queued burst has hit is never
+  replaced before it has been read.
 * A burst whose lookups straddle a change of ENABLE or an invalidate gets, for each line, the outcome of the
   state at that line's lookup. Which lines fall on which side is free.
 * A lookup never uses tags that another request has changed after they were read. When a fill writes the tags

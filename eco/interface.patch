@@ -9,7 +9,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  This document gives everything that is visible at the ports and registers. The AES cipher follows FIPS 197 and
  the XTS mode follows IEEE 1619, Section 5, with a data unit of one 32-byte line.
-@@ -124,7 +125,8 @@
+@@ -133,7 +134,8 @@
  
  The response of a beat is SLVERR when either flash beat of its AES block carried an error (see Flash ports), or
  when the core was not enabled at the lookup of the beat's line (see Enable and disable). SLVERR beats carry zero
@@ -19,7 +19,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Latency and rate
  ~~~~~~~~~~~~~~~~
-@@ -253,7 +255,7 @@
+@@ -262,7 +264,7 @@
     * - 0x00
       - CTRL
       - read/write
@@ -28,7 +28,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x04
       - STATUS
       - read only
-@@ -271,6 +273,10 @@
+@@ -280,6 +282,10 @@
  numbered as in FIPS 197, so the key 000102...0f of its Appendix C.1 has word 0 = 0x03020100. Key words honor
  ``apb_pstrb`` byte by byte. A write to CTRL with ``apb_pstrb[0]`` low changes nothing and is never refused.
  
@@ -39,20 +39,24 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  STATUS.ENABLED is set while the core is enabled, as seen through a synchronizer, so it follows CTRL.ENABLE
  some time later. STATUS.INVALIDATING is set from an INVALIDATE request until the core has finished it.
  
-@@ -287,9 +293,9 @@
+@@ -296,11 +302,11 @@
  ------------------
  
  Software writes both keys while ENABLE is 0, sets ENABLE, and waits for STATUS.ENABLED. The core sees ENABLE
 -rise through a synchronizer, copies both keys, derives the last round key of KEY1, and writes every tag of the
--cache invalid (256 sets, one per cycle). Only then does it report ENABLED. The whole sequence takes about 280 core
--cycles. Reads that reach the lookup while the core is enabling wait until it is enabled.
+-cache invalid (256 sets, one per cycle). Only then does it report ENABLED. STATUS.ENABLED reads 1 in every read
+-that ends at least 273 core cycles plus 5 ``clk_apb`` cycles after the CTRL write has ended (287 core cycles with
+-``clk_apb`` at 50 MHz). AXI reads that reach the lookup once the core has seen ENABLE set wait until it is
+-enabled.
 +rise through a synchronizer, copies both keys and PLAIN_BOOT, derives the last round key of KEY1, and writes
-+every tag of the cache invalid (256 sets, one per cycle). Only then does it report ENABLED. The whole sequence
-+takes about 280 core cycles. Reads that reach the lookup while the core is enabling wait until it is enabled.
++every tag of the cache invalid (256 sets, one per cycle). Only then does it report ENABLED. STATUS.ENABLED reads
++1 in every read that ends at least 273 core cycles plus 5 ``clk_apb`` cycles after the CTRL write has ended (287
++core cycles with ``clk_apb`` at 50 MHz). AXI reads that reach the lookup once the core has seen ENABLE set wait
++until it is enabled.
  
  When ENABLE falls, the core stops allocating. Every line of a burst that is looked up from then on returns
  SLVERR beats, so bursts in progress complete. Lines already in flight finish with the keys they started with.
-@@ -298,10 +304,10 @@
+@@ -309,10 +315,10 @@
  
  If ENABLE falls while the core is still enabling (this can happen through an APB reset), the sequence stops at
  once, and the next rise of ENABLE starts it again from the key copy. The core therefore never reports ENABLED
@@ -66,9 +70,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Invalidate
  ----------
-@@ -315,6 +321,29 @@
- the core is working on it, the core starts its wait and walk again, and STATUS.INVALIDATING clears when it is
- done.
+@@ -327,6 +333,29 @@
+ the request (see Clocks and resets) and makes the core start its wait and walk again. The disable that the
+ reset causes then ends the walk as every disable does.
  
 +Plaintext boot image
 +--------------------
