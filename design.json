@@ -39,7 +39,10 @@
       "+test=errors",
       "+test=resets",
       "+test=sweep",
-      "+test=apb"
+      "+test=apb",
+      "+test=core_reset_reads",
+      "+test=disable_drain",
+      "+test=invalidate_resets"
     ]
   },
   "spec": "doc/interface.rst",

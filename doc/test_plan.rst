@@ -112,13 +112,30 @@ be low at every ``clk_core`` edge, and PREADY at every ``clk_apb`` edge of an AP
 with the values they had before the edge. The first edge after the assertion is checked too, so an output that
 only a clock edge would clear fails there.
 
-The enable sequence is also checked by its length. After a core reset with ENABLE set, a burst sent 12 cycles
-after the release waits for the reset synchronizer (2 cycles), the ENABLE synchronizer, which is held in reset
-with the core (2), the key copy (1), the derivation of the last round key (10 rounds of the key expansion, one
-per cycle), the walk (256) and its own lookup (1). Its flash request must therefore come at least 272 core
-cycles after the release. The present design takes 279, and the run prints the figure on a ``NOTE enable
-length`` line. The burst is sent late because one sent at once can meet the core before it has seen ENABLE and
-be answered with SLVERR.
+The enable sequence is also checked by its length. Before a core reset with ENABLE set ends, a burst is queued,
+so ARVALID is high from the first edge after the release and the burst is taken at the first cycle that ARREADY
+allows. It waits for the reset synchronizer (2 cycles), the ENABLE synchronizer, which is held in reset with the
+core (2), the key copy (1), the derivation of the last round key (10 rounds of the key expansion, one per
+cycle), the walk (256) and its own lookup (1). Its flash request must therefore come at least 272 core cycles
+after the release, and the run prints the figure on a ``NOTE enable length`` line. The burst is taken long
+before the walk ends and its lookup waits for the walk, so the bound is the one for any burst taken during the
+sequence. The burst must also return OKAY with the line's data.
+
+Reset and disable rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Three rules of the interface document are held in every run:
+
+* A burst accepted after a core reset that ends with ENABLE set waits for the re-enable and returns OKAY with
+  exact data, unless ENABLE changes or the APB side is reset before its lines are looked up.
+* Once a STATUS read has returned ENABLED = 0, every beat taken on R after that read is SLVERR until ENABLE is
+  written again.
+* Either reset clears the INVALIDATE request. A STATUS read whose setup phase starts two ``clk_apb`` cycles or
+  more after either reset was asserted must show INVALIDATING clear unless INVALIDATE has been written since,
+  and such a write must be taken.
+
+The runs ``core_reset_reads``, ``disable_drain`` and ``invalidate_resets`` drive the cases that these rules are
+about.
 
 Runs
 ----
@@ -180,6 +197,30 @@ Runs
        coarsely in between, with new keys at every point. After each point the block must enable with the
        expected keys and return correct data.
      - resets between clocks, S2
+   * - ``+test=core_reset_reads``
+     - Four core resets of 4 cycles with ENABLE set and nothing outstanding, released between two edges. After
+       each, a single-beat INCR on an uncached line is taken at the 4th, 5th, 6th or 7th ``clk_core`` edge
+       after the release, with ARVALID high from the first edge for the 4th. The read must wait for the
+       re-enable, cause one flash request and return OKAY with the line's data.
+     - reads during the enable after a core reset
+   * - ``+test=disable_drain``
+     - A 4-beat INCR on one line is offered on R with RREADY low, and ENABLE is cleared 20 to 40 cycles later,
+       for a hit and a miss, twice each. ENABLED must read 1 in 12 STATUS reads while the beat waits, and 0
+       within 2 us once the burst is taken. A 128-beat INCR over 32 cached lines with RREADY high in 30% of
+       cycles and ENABLE cleared at beat 40, 64, 88 and 112, with STATUS read back to back. New keys and
+       ENABLE written as soon as ENABLED reads 0 with a burst still held, after which no beat of that burst
+       may return OKAY. ENABLE cleared in random traffic that keeps coming with RREADY at 30%, where ENABLED
+       must read 0 within 1 us of the first SLVERR beat.
+     - disable, key change
+   * - ``+test=invalidate_resets``
+     - Each part starts from both resets together, enables and runs one or three invalidates to the end. A
+       core reset of 28 cycles, once with ENABLE set and once with it clear, during which STATUS is read,
+       INVALIDATE written and STATUS read again. The write must be taken and INVALIDATING must read 0 before
+       and after it, because the core reset clears the request. An APB reset of 4 cycles with six short
+       hits outstanding behind RREADY held low, and again with the core idle. The first STATUS read after it
+       must show INVALIDATING clear, and the INVALIDATE written next must be taken. Every line read afterwards
+       must be requested from flash again and return the new contents.
+     - invalidate, resets
    * - ``+test=apb``
      - Reset values, all 64 offsets read, writes to undefined offsets and to STATUS, keys assembled by byte
        strobes over wrong values, the reserved bit, INVALIDATE while disabled, CTRL writes with PSTRB[0] low,
@@ -455,7 +496,7 @@ Running
 ``make bench`` builds the bench with Verilator under ``build/tb/`` and runs every entry of the ``bench`` key of
 ``design.json``. ``make bench-NAME`` runs the entries of ``+test=NAME``. Logs go to ``build/tb/logs/``. The bench
 build uses ``tb/models/sg13g2_slgcp_1.v``, a behavioral model of the clock-gate cell, and the kit's functional
-SRAM models. All ten runs take a few seconds together on one thread.
+SRAM models. All thirteen runs take a few seconds together on one thread.
 
 Coverage and mutants come from ``signoff run signoff/yarra_xip.toml --only coverage,mutants``. The gate-level
 checks read ``build/yarra_xip/6_final.v`` (set ``GATE_NETLIST`` for another netlist) and log to
@@ -484,7 +525,10 @@ an enable change (except the bound in S3), or the way chosen under contention. L
 in an idle set and, in S6, in a set with held hits. Narrow WRAP bursts whose window is smaller than a word
 (2 or 4 bytes) step only within one word, and every beat returns that whole word, so the byte order of their
 beats is not visible at the ports and is not checked. The rule that ENABLED falls only after the cached lines
-looked up before the fall have been returned is not checked. The expected SLVERR on an errored block follows the
+looked up before the fall have been returned is checked in every run by the beats that follow a read of
+ENABLED = 0. Which lines were looked up before the fall is not visible at the ports, so a late fall is caught
+only in the ``disable_drain`` run, by its bounds of 2 us after the held bursts are taken and 1 us after the
+first SLVERR beat in traffic. The expected SLVERR on an errored block follows the
 line's latest fill, so one-shot errors are used only in directed sequences. FIXED bursts longer than 16 beats
 are not exercised.
 
@@ -498,7 +542,7 @@ ECO revision
 
 The ECO revision's bench is the base bench with eco/tb.patch applied (``make eco-bench``). Its register image
 keeps CTRL bit 2, and its flash model stores lines 0 to 127 as plaintext while the bit is in force, so a line
-that takes the wrong path shows up as a data mismatch. The ten base runs pass on it with the bit clear (the
+that takes the wrong path shows up as a data mismatch. The thirteen base runs pass on it with the bit clear (the
 ``apb`` run now expects bit 2 to read back). Two runs are added:
 
 .. list-table::

@@ -40,6 +40,9 @@
       "+test=resets",
       "+test=sweep",
       "+test=apb",
+      "+test=core_reset_reads",
+      "+test=disable_drain",
+      "+test=invalidate_resets",
       "+test=plaintext",
       "+test=plaintext_rate"
     ]

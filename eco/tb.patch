@@ -29,7 +29,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
    bit keys_pending = 1'b0;
    int keys_idle = 0;
  
-@@ -260,9 +263,10 @@
+@@ -263,9 +266,10 @@
      shadow_line.delete();
    endfunction
  
@@ -41,17 +41,17 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
      keys_pending = 1'b1;
      keys_idle = 0;
    endfunction
-@@ -345,6 +349,9 @@
+@@ -364,6 +368,9 @@
        core_release_cycle = core_cycle;
        enable_floor = epoch;
        walk_after_core_reset = ctrl_enable;
 +      // The core takes keys and the plaintext bit again as it re-enables
 +      if (ctrl_enable)
 +        request_key_switch(apb_key1, apb_key2, ctrl_plain);
-       if (invalidate_state != INV_IDLE)
-         t_invalidate_fresh = $realtime + 600.0 * core_period;
        if (!ctrl_enable) begin
-@@ -357,6 +364,7 @@
+         set_enable_state(EN_OFF);
+         enable_settled = 1'b1;
+@@ -377,6 +384,7 @@
    always @(negedge rst_apb_n) begin
      if ($realtime > 0.0) begin
        ctrl_enable = 1'b0;
@@ -59,7 +59,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
        apb_key1 = '0;
        apb_key2 = '0;
        enable_settled = 1'b0;
-@@ -486,6 +494,21 @@
+@@ -505,6 +513,21 @@
      return 1'b0;
    endfunction
  
@@ -81,7 +81,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
    function automatic void check_beat();
      burst_c b = outstanding[0];
      int n = b.next_beat;
-@@ -526,8 +549,8 @@
+@@ -545,8 +568,8 @@
            report_error($sformatf("%s: expected SLVERR (flash error in this block), got OKAY with 0x%016h",
                                   where, axi_rdata));
          else if (!data_matches(line, word, b.epoch_floor, axi_rdata))
@@ -92,7 +92,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
        end else begin
          report_error($sformatf("%s: RRESP %0d is neither OKAY nor SLVERR", where, axi_rresp));
        end
-@@ -606,6 +629,10 @@
+@@ -633,6 +656,10 @@
    bit flash_rsp_busy = 1'b0;
    real stream_next = 0.0;
  
@@ -103,7 +103,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
    function automatic bit line_needed(bit [18:0] line);
      foreach (outstanding[i]) begin
        burst_c b = outstanding[i];
-@@ -639,7 +666,12 @@
+@@ -666,7 +693,12 @@
        end
      endcase
  
@@ -117,7 +117,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
      if (poison.exists(line) && poison[line].shots != 0) begin
        f.error = poison[line].error;
        f.flip_last = poison[line].flip_last;
-@@ -738,6 +770,7 @@
+@@ -765,6 +797,7 @@
          if (keys_idle >= 8) begin
            flash_key1 = pending_key1;
            flash_key2 = pending_key2;
@@ -125,7 +125,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
            keys_pending = 1'b0;
          end
        end
-@@ -778,6 +811,15 @@
+@@ -805,6 +838,15 @@
        report_error($sformatf("PRDATA 0x%08h outside the access phase of a CTRL or STATUS read", apb_prdata));
    end
  
@@ -141,7 +141,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
    function automatic bit is_key(int addr);
      return addr >= REG_KEY1 && addr <= REG_KEY2 + 'hc && addr % 4 == 0;
    endfunction
-@@ -852,6 +894,9 @@
+@@ -879,6 +921,9 @@
              apb_key2[32 * word + 8 * j +: 8] = data[8 * j +: 8];
          end
      end else if (addr == REG_CTRL && strb[0]) begin
@@ -151,7 +151,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
        if (data[0] != ctrl_enable) begin
          ctrl_enable = data[0];
          enable_settled = 1'b0;
-@@ -861,7 +906,7 @@
+@@ -889,7 +934,7 @@
            t_enable_write = t_end;
            enable_floor = epoch;
            walk_after_core_reset = 1'b0;
@@ -160,7 +160,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
          end else begin
            disable_fills = fills;
          end
-@@ -954,8 +999,8 @@
+@@ -988,8 +1033,8 @@
      if (request.slverr != !is_register(request.addr))
        report_error($sformatf("%s: PSLVERR %0d, expected %0d", text, request.slverr, !is_register(request.addr)));
      if (request.addr == REG_CTRL) begin
@@ -171,7 +171,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
      end else if (request.addr == REG_STATUS) begin
        observe_status(request.rdata, request.t_start, request.t_end);
      end else if (request.rdata != 32'h0) begin
-@@ -1109,6 +1154,21 @@
+@@ -1143,6 +1188,21 @@
      return fresh_next;
    endfunction
  
@@ -193,7 +193,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
    function automatic bit [18:0] line_in_set(bit [7:0] set_index, int tag);
      return {11'(tag), set_index};
    endfunction
-@@ -1147,12 +1207,12 @@
+@@ -1181,12 +1241,12 @@
  
    task automatic enable_with(block_t key1, block_t key2);
      load_keys(key1, key2);
@@ -208,7 +208,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
      wait_status_enabled(1'b0);
    endtask
  
-@@ -1160,7 +1220,7 @@
+@@ -1194,7 +1254,7 @@
    task automatic invalidate(bit new_contents = 1'b1);
      if (new_contents)
        epoch++;
@@ -217,7 +217,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
      wait_invalidated();
    endtask
  
-@@ -1316,7 +1376,7 @@
+@@ -1350,7 +1410,7 @@
        if (write_keys)
          load_keys(key1, key2);
        if (apb_key1 == key1 && apb_key2 == key2)
@@ -226,7 +226,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
        if (!ctrl_enable) begin
          bit [31:0] data;
          reg_read(REG_STATUS, data);
-@@ -1340,39 +1400,52 @@
+@@ -1374,39 +1434,52 @@
      enable_with(key1_now, key2_now);
    endtask
  
@@ -293,7 +293,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
  
    task automatic measure_miss(string name, bit [4:0] offset, int len, int size, bit [1:0] kind, bit [18:0] line);
      burst_c b = line_burst(name, line, offset, len, size, kind);
-@@ -1383,6 +1456,7 @@
+@@ -1417,6 +1490,7 @@
      int flash_time;
      int latency;
  
@@ -301,7 +301,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
      read(b);
      if (!last_fill.exists(line)) begin
        report_error($sformatf("%s: line 0x%05h was not requested from flash", name, line));
-@@ -1394,6 +1468,7 @@
+@@ -1428,6 +1502,7 @@
      t_critical = f.t_beat[2 * critical + 1];
      flash_time = int'(t_critical - f.t_req);
      latency = int'(b.t_first_r - t_critical);
@@ -309,7 +309,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
      if (flash_time >= 11) begin
        if (latency > 14)
          report_error($sformatf("%s (offset 0x%02h, block %0d critical): miss latency %0d cycles, the limit is 14",
-@@ -1407,45 +1482,60 @@
+@@ -1441,45 +1516,60 @@
      wait_core(40);
    endtask
  
@@ -401,7 +401,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
      end
  
      // S4: isolated sequential misses, the flash continuing at 200 MB/s
-@@ -1620,25 +1710,27 @@
+@@ -1654,25 +1744,27 @@
    endtask
  
    // R4: narrow, WRAP and joined bursts on misses
@@ -438,7 +438,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
      end
    endtask
  
-@@ -1925,7 +2017,7 @@
+@@ -1959,7 +2051,7 @@
    endtask
  
    // R8: an error on each beat position, and a wrong flash_rsp_last
@@ -447,7 +447,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
      poison_t patterns[10];
      patterns[0] = '{error: 4'b0001, flip_last: 4'b0000, shots: 16'd1};
      patterns[1] = '{error: 4'b0010, flip_last: 4'b0000, shots: 16'd1};
-@@ -1945,7 +2037,7 @@
+@@ -1979,7 +2071,7 @@
          flash_random(1, 20, 6, 100);
        for (int p = 0; p < 10; p++)
          for (int critical = 0; critical < 2; critical++) begin
@@ -456,7 +456,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
            burst_c first;
            int requests_before;
            poison[line] = patterns[p];
-@@ -2312,7 +2404,7 @@
+@@ -2709,7 +2801,7 @@
      for (int addr = REG_KEY1; addr < REG_KEY2 + 16; addr += 4)
        reg_read(addr, data);
  
@@ -465,7 +465,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
      reg_write(REG_CTRL, 32'h4);
      reg_read(REG_CTRL, data);
      reg_write(REG_CTRL, 32'h2);
-@@ -2374,6 +2466,477 @@
+@@ -2771,6 +2863,477 @@
        reg_read(addr, data);
    endtask
  
@@ -943,7 +943,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
    // Main
  
    initial begin
-@@ -2389,7 +2952,7 @@
+@@ -2786,7 +3349,7 @@
      end
  
      case (test_name)
@@ -952,7 +952,7 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
        default: watchdog_us = 1500.0;
      endcase
  
-@@ -2403,6 +2966,8 @@
+@@ -2803,6 +3366,8 @@
        "resets": test_resets();
        "sweep": test_sweep();
        "apb": test_apb();

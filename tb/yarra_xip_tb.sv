@@ -251,6 +251,9 @@ module yarra_xip_tb;
   bit request_log_on = 1'b0;
   bit requested_lines [bit [18:0]];
 
+  realtime t_disabled_read = -1.0;
+  bit drain_reported = 1'b0;
+
   function automatic void set_enable_state(enable_state_t state);
     en_state = state;
     en_gen++;
@@ -313,6 +316,15 @@ module yarra_xip_tb;
   burst_c ar_current = null;
 
   // The bus matrix port and the flash controller are reset with the core
+  // Either reset clears the INVALIDATE request on both sides. The APB side's copy is cleared at once, so a
+  // STATUS read whose setup phase starts two clk_apb cycles later must show INVALIDATING clear.
+  function automatic void invalidate_cleared();
+    invalidate_state = INV_IDLE;
+    invalidate_walk = 1'b0;
+    invalidate_fills.delete();
+    t_invalidate_fresh = $realtime + 40.0;
+  endfunction
+
   always @(negedge rst_core_n) begin
     if ($realtime > 0.0) begin
       if (ar_current != null)
@@ -333,8 +345,7 @@ module yarra_xip_tb;
       enable_settled = 1'b0;
       set_enable_state(EN_UNKNOWN);
       t_status_fresh = $realtime + 100.0;
-      if (invalidate_state != INV_IDLE)
-        t_invalidate_fresh = $realtime + 1.0e9;
+      invalidate_cleared();
       // Judge the outputs at the first clk_core edge after the assertion, on their values from before
       // that edge. In the mutant netlist the synchronizer's clear reaches the outputs only at the next
       // simulator event, and an edge in the same time step as the assertion still shows the old values.
@@ -353,12 +364,13 @@ module yarra_xip_tb;
       core_release_cycle = core_cycle;
       enable_floor = epoch;
       walk_after_core_reset = ctrl_enable;
-      if (invalidate_state != INV_IDLE)
-        t_invalidate_fresh = $realtime + 600.0 * core_period;
       if (!ctrl_enable) begin
         set_enable_state(EN_OFF);
         enable_settled = 1'b1;
       end
+      // Reads accepted from the release on wait for the re-enable
+      if (ctrl_enable)
+        set_enable_state(EN_ON);
     end
   end
 
@@ -371,11 +383,7 @@ module yarra_xip_tb;
       set_enable_state(EN_UNKNOWN);
       shadow_clear();
       disable_fills = fills;
-      // The APB reset may restart a pending invalidate, so INVALIDATING is judged again only later
-      invalidate_state = INV_PENDING;
-      invalidate_walk = 1'b0;
-      invalidate_floor = epoch_floor;
-      t_invalidate_fresh = $realtime + 1.0e9;
+      invalidate_cleared();
       // First clk_apb edge after the assertion, as for the core reset
       t_apb_reset = $realtime;
       do
@@ -389,7 +397,6 @@ module yarra_xip_tb;
   always @(posedge rst_apb_n) begin
     if ($realtime > 0.0) begin
       t_status_fresh = $realtime + 80.0;
-      t_invalidate_fresh = $realtime + 600.0 * core_period + 200.0;
       // The core saw ENABLE fall while the APB side was in reset
       if (!ctrl_enable)
         set_enable_state(EN_OFF);
@@ -545,6 +552,14 @@ module yarra_xip_tb;
       end
       if (record_line_done && word == 3)
         line_done_cycles.push_back(core_cycle);
+    end
+
+    // Every line looked up before ENABLE fell has been returned once STATUS.ENABLED reads 0
+    if (t_disabled_read >= 0.0 && $realtime > t_disabled_read && axi_rresp == RESP_OKAY
+        && !drain_reported) begin
+      drain_reported = 1'b1;
+      report_error($sformatf("%s: OKAY beat %0.1f ns after STATUS.ENABLED read 0 (the first such beat since that read)",
+                             where, $realtime - t_disabled_read));
     end
 
     b.resp_log.push_back(axi_rresp);
@@ -869,6 +884,7 @@ module yarra_xip_tb;
         enable_settled = 1'b0;
         set_enable_state(EN_UNKNOWN);
         shadow_clear();
+        t_disabled_read = -1.0;
         if (data[0]) begin
           t_enable_write = t_end;
           enable_floor = epoch;
@@ -897,6 +913,10 @@ module yarra_xip_tb;
       report_error($sformatf("STATUS read 0x%08h: unused bits set", data));
 
     if (t_start >= t_status_fresh) begin
+      if (!enabled && !ctrl_enable && t_disabled_read < 0.0) begin
+        t_disabled_read = t_end;
+        drain_reported = 1'b0;
+      end
       if (enabled && ctrl_enable && t_enable_write >= 0.0 && t_end < t_enable_write + 256.0 * core_period)
         report_error($sformatf("STATUS.ENABLED set %0.1f ns after the ENABLE write, sooner than a walk of 256 sets",
                                t_end - t_enable_write));
@@ -914,7 +934,9 @@ module yarra_xip_tb;
         enable_settled = 1'b1;
         disable_fills.delete();
         if (enabled) begin
-          set_enable_state(EN_ON);
+          // Bursts accepted during a re-enable after a core reset stay held to OKAY
+          if (en_state != EN_ON)
+            set_enable_state(EN_ON);
           if (enable_floor > epoch_floor)
             epoch_floor = enable_floor;
         end else begin
@@ -2167,11 +2189,18 @@ module yarra_xip_tb;
       burst_c first;
       int cycles;
       wait_core(40);
-      // The burst is sent 12 cycles late, because one sent at once can meet the core before it has seen ENABLE
-      pulse_core_reset(4.0 + i);
-      wait_core(12);
-      first = line_burst("enable length", line);
-      read(first);
+
+      // Queued during the reset, so ARVALID is up from the first edge and the burst goes at the first
+      // cycle that ARREADY allows
+      fork
+        pulse_core_reset(4.0 + i);
+        begin
+          #0.5;
+          first = line_burst("enable length", line);
+          send(first);
+        end
+      join
+      wait_burst(first);
       recover_core_reset();
       if (!last_fill.exists(line)) begin
         report_error($sformatf("enable length: line 0x%05h was not requested from flash", line));
@@ -2294,6 +2323,341 @@ module yarra_xip_tb;
       for (int c = 40; c < int'(span) - 30; c += 47)
         sweep_point(kind, c * core_period + 0.25);
     end
+  endtask
+
+  // Reads right after a core reset
+
+  // One single-beat read per trial, taken at the given clk_core edge after the release. Edges are
+  // counted from the release as 1, 2, 3 and so on. The master raises ARVALID after the edge at which it
+  // takes the burst from its queue, one edge more than the burst's gap, so a gap of edge - 2 puts the
+  // handshake at that edge once ARREADY is up. Gap 0 holds ARVALID up from the first edge.
+  task automatic test_core_reset_reads();
+    int edges[4] = '{4, 5, 6, 7};
+    bring_up();
+    flash_fixed(2, 3, 4, 5);
+    rready_percent = 100;
+    foreach (edges[i]) begin
+      bit [18:0] line = fresh_line();
+      burst_c b;
+      int taken;
+      wait_core(40);
+      @(posedge clk_core);
+      #(0.3 * core_period);
+
+      fork
+        pulse_core_reset(4.0);
+        begin
+          #0.5;
+          b = line_burst("read after core reset", line, 5'h08, 0);
+          b.gap = edges[i] <= 4 ? 0 : edges[i] - 2;
+          send(b);
+        end
+      join
+      wait_burst(b, 2000);
+
+      taken = int'(b.t_ar - core_release_cycle) + 1;
+      $display("NOTE core reset reads: burst taken at edge %0d after the release, its beat %0d cycles later",
+               taken, int'(b.t_first_r - b.t_ar));
+      if (!fill_count.exists(line))
+        report_error($sformatf("core reset reads: %s, taken at edge %0d after the release with ENABLE set, made no flash request",
+                               b.describe(), taken));
+      recover_core_reset();
+      read_line("after core reset", fresh_line());
+    end
+  endtask
+
+  // Disable with beats on R
+
+  // STATUS reads while the held burst waits on R with RREADY low. ENABLED may not read 0 before its last
+  // beat has been taken, because its line was looked up before the disable.
+  task automatic poll_held(string name, burst_c held, int reads, output bit fell);
+    bit [31:0] data;
+    fell = 1'b0;
+    for (int i = 0; i < reads && !fell && !run_over; i++) begin
+      reg_read(REG_STATUS, data);
+      if (!data[0]) begin
+        fell = 1'b1;
+        if (!held.done)
+          report_error($sformatf("%s: STATUS.ENABLED read 0 while beat %0d of %s, whose line was looked up before the disable, waited on R",
+                                 name, held.next_beat, held.describe()));
+      end
+    end
+  endtask
+
+  task automatic wait_rvalid(string name, int limit = 2000);
+    int waited = 0;
+    while (!axi_rvalid && !run_over) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        report_error($sformatf("%s: no beat offered on R within %0d cycles", name, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // A 4-beat INCR on one line offered on R with RREADY low, then ENABLE cleared. With rekey, new keys
+  // and ENABLE follow as soon as ENABLED reads 0, still with RREADY low.
+  task automatic disable_held(string name, bit cached, bit rekey);
+    bit [18:0] line = fresh_line();
+    burst_c held;
+    bit fell;
+
+    if (cached)
+      read_line("held line fill", line);
+    rready_percent = 0;
+    held = line_burst(name, line);
+    send(held);
+    wait_rvalid(name);
+    wait_core(random_range(20, 40));
+    reg_write(REG_CTRL, 32'h0);
+    poll_held(name, held, 12, fell);
+
+    if (rekey && fell) begin
+      key1_now = random_key();
+      key2_now = random_key();
+      load_keys(key1_now, key2_now);
+      reg_write(REG_CTRL, 32'h1);
+      wait_status_enabled(1'b1);
+    end
+    rready_percent = 100;
+    wait_burst(held, 2000);
+
+    // Beats decrypted under the old keys, taken after ENABLED was set again
+    if (rekey && fell) begin
+      int okay = 0;
+      foreach (held.resp_log[n])
+        if (held.resp_log[n] == RESP_OKAY)
+          okay++;
+      if (okay != 0)
+        report_error($sformatf("%s: %0d beats of line 0x%05h, decrypted under the old keys, returned OKAY after STATUS.ENABLED was set again with new keys",
+                               name, okay, line));
+    end
+
+    // Nothing is left in flight, so ENABLED falls within a few crossings
+    if (ctrl_enable)
+      disable_core();
+    else
+      wait_status_enabled(1'b0, 2.0);
+    enable_with(key1_now, key2_now);
+  endtask
+
+  // A 128-beat INCR over 32 cached lines with RREADY high in 30% of cycles, ENABLE cleared at the given
+  // beat. STATUS reads follow back to back, two kept queued, until the burst is done.
+  task automatic disable_slow_r(int write_beat);
+    bit [18:0] first = 19'h52000;
+    burst_c fill = new("slow R fill", {first, 5'h0}, 127, 3, BURST_INCR, 8'h3a);
+    burst_c slow = new("slow R", {first, 5'h0}, 127, 3, BURST_INCR, 8'h3b);
+
+    read(fill);
+    rready_percent = 30;
+    send(slow);
+    while (slow.next_beat < write_beat && !slow.done && !run_over)
+      @(posedge clk_core);
+    reg_write(REG_CTRL, 32'h0);
+    while (!slow.done && !run_over) begin
+      if (apb_requests.size() < 2)
+        void'(apb_queue(1'b0, REG_STATUS, 32'h0, 4'h0, EXPECT_OK));
+      @(posedge clk_apb);
+    end
+    apb_wait(apb_last);
+
+    rready_percent = 100;
+    wait_status_enabled(1'b0, 2.0);
+    enable_with(key1_now, key2_now);
+  endtask
+
+  realtime t_refused = -1.0;
+
+  task automatic watch_refused();
+    t_refused = -1.0;
+    while (t_refused < 0.0 && !run_over) begin
+      @(posedge clk_core);
+      if (axi_rvalid && axi_rready && axi_rresp == RESP_SLVERR)
+        t_refused = $realtime;
+    end
+  endtask
+
+  // ENABLE cleared in random traffic that keeps coming, RREADY high in 30% of cycles. The traffic has no
+  // unsupported request and no flash error, so the first SLVERR beat belongs to a line looked up after
+  // the fall, and every line looked up before it has been returned. ENABLED must then read 0 within 1 us.
+  task automatic disable_in_traffic();
+    int saved_incr = mix_incr;
+    int saved_wrap = mix_wrap;
+    int saved_fixed = mix_fixed;
+    realtime t_write;
+    bit [31:0] data;
+
+    mix_incr = 60;
+    mix_wrap = 25;
+    mix_fixed = 15;
+    make_pool(8, 2, 8'h90);
+    flash_random(4, 20, 3, 100);
+    rready_percent = 30;
+    start_traffic("disable in traffic");
+    wait_core(400);
+
+    fork
+      watch_refused();
+    join_none
+    reg_write(REG_CTRL, 32'h0);
+    t_write = $realtime;
+    do begin
+      reg_read(REG_STATUS, data);
+      if (data[0] && t_refused >= 0.0 && $realtime > t_refused + 1000.0) begin
+        report_error($sformatf("disable in traffic: STATUS.ENABLED still 1 %0.1f ns after the first SLVERR beat, with new reads still arriving",
+                               $realtime - t_refused));
+        break;
+      end
+      if (data[0] && $realtime > t_write + 20000.0) begin
+        report_error("disable in traffic: no SLVERR beat and STATUS.ENABLED still 1 20 us after ENABLE was cleared");
+        break;
+      end
+    end while (data[0] && !run_over);
+    if (!data[0] && t_refused >= 0.0)
+      $display("NOTE disable in traffic: ENABLED read 0 %0.1f ns after the CTRL write, %0.1f ns after the first SLVERR beat",
+               $realtime - t_write, $realtime - t_refused);
+    else if (!data[0])
+      $display("NOTE disable in traffic: ENABLED read 0 %0.1f ns after the CTRL write, before any SLVERR beat",
+               $realtime - t_write);
+
+    wait_core(300);
+    stop_traffic();
+    mix_incr = saved_incr;
+    mix_wrap = saved_wrap;
+    mix_fixed = saved_fixed;
+    rready_percent = 100;
+    enable_with(key1_now, key2_now);
+  endtask
+
+  task automatic test_disable_drain();
+    bring_up();
+    flash_fixed(6, 7, 8, 9);
+    rready_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      disable_held("disable with a hit held on R", 1'b1, 1'b0);
+      disable_held("disable with a miss held on R", 1'b0, 1'b0);
+    end
+    for (int write_beat = 40; write_beat <= 112; write_beat += 24)
+      disable_slow_r(write_beat);
+    flash_fixed(6, 7, 8, 9);
+    disable_held("new keys with a hit held on R", 1'b1, 1'b1);
+    disable_in_traffic();
+  endtask
+
+  // Resets after a finished invalidate
+
+  // Both resets together, so the block starts from its reset state, then keys, ENABLE and a number of
+  // invalidates, each seen finished
+  task automatic invalidate_reset_start(int invalidates);
+    fork
+      pulse_core_reset(6.0);
+      pulse_apb_reset(4.0);
+    join
+    key1_now = random_key();
+    key2_now = random_key();
+    recover_apb_reset(key1_now, key2_now);
+    for (int i = 0; i < invalidates; i++)
+      invalidate(1'b0);
+  endtask
+
+  // A core reset of 28 cycles after finished invalidates. STATUS is read and INVALIDATE written during
+  // it, and STATUS read again. The three transfers are queued at once, 45 ns into the reset so that the
+  // reset has crossed to the APB side, and they end within 185 ns, inside the reset's 200 ns.
+  task automatic invalidate_core_reset(bit enabled, int invalidates);
+    bit [18:0] lines[4];
+    apb_request_c invalidate_write;
+    apb_request_c status_after;
+
+    invalidate_reset_start(invalidates);
+    if (!enabled)
+      disable_core();
+    foreach (lines[k]) begin
+      lines[k] = fresh_line();
+      if (enabled)
+        read_line("cached before core reset", lines[k]);
+    end
+    wait_core(20);
+
+    fork
+      pulse_core_reset(28.0);
+      begin
+        #45.0;
+        epoch++;
+        void'(apb_queue(1'b0, REG_STATUS, 32'h0, 4'h0, EXPECT_OK));
+        invalidate_write = apb_queue(1'b1, REG_CTRL, {30'h0, 1'b1, ctrl_enable}, 4'hf, EXPECT_AUTO);
+        status_after = apb_queue(1'b0, REG_STATUS, 32'h0, 4'h0, EXPECT_OK);
+        apb_wait(status_after);
+      end
+    join
+    if (status_after.t_end > t_core_reset + 28.0 * core_period)
+      report_error("bench: the STATUS read after the INVALIDATE write ended after the core reset");
+    // Either reset clears the request on both sides, so a write during the core reset leaves nothing pending
+    if (status_after.rdata[1])
+      report_error($sformatf("core reset: STATUS read 0x%08h after an INVALIDATE written during the core reset, which clears the request",
+                             status_after.rdata));
+
+    recover_core_reset();
+    wait_invalidated();
+    if (!enabled)
+      enable_with(key1_now, key2_now);
+    foreach (lines[k]) begin
+      int requests_before = fill_count.exists(lines[k]) ? fill_count[lines[k]] : 0;
+      burst_c b = line_burst("read after core reset and invalidate", lines[k], 5'(8 * k), 3);
+      read(b);
+      if (!fill_count.exists(lines[k]) || fill_count[lines[k]] != requests_before + 1)
+        report_error($sformatf("core reset: line 0x%05h returned without a new flash request", lines[k]));
+    end
+  endtask
+
+  // An APB reset after finished invalidates, with six short reads outstanding behind RREADY held low
+  // when busy. STATUS is read once PREADY is up, then INVALIDATE is written.
+  task automatic invalidate_apb_reset(bit busy, int invalidates);
+    bit [18:0] lines[6];
+    bit [31:0] data;
+
+    invalidate_reset_start(invalidates);
+    foreach (lines[k]) begin
+      lines[k] = fresh_line();
+      read_line("cached before APB reset", lines[k]);
+    end
+    if (busy) begin
+      rready_percent = 0;
+      foreach (lines[k])
+        send(line_burst("held across APB reset", lines[k], 5'(8 * (k % 4)), k % 2));
+      wait_rvalid("held across APB reset");
+      wait_core(10);
+    end
+
+    pulse_apb_reset(4.0);
+    reg_read(REG_STATUS, data);
+    epoch++;
+    reg_write(REG_CTRL, 32'h2);
+    rready_percent = 100;
+    drain();
+    wait_invalidated();
+    wait_status_enabled(1'b0);
+
+    key1_now = random_key();
+    key2_now = random_key();
+    recover_apb_reset(key1_now, key2_now);
+    foreach (lines[k]) begin
+      int requests_before = fill_count[lines[k]];
+      burst_c b = line_burst("read after APB reset and invalidate", lines[k], 5'(8 * (k % 4)), 3);
+      read(b);
+      if (fill_count[lines[k]] != requests_before + 1)
+        report_error($sformatf("APB reset: line 0x%05h returned without a new flash request", lines[k]));
+    end
+  endtask
+
+  task automatic test_invalidate_resets();
+    bring_up();
+    flash_fixed(6, 7, 8, 9);
+    rready_percent = 100;
+    invalidate_core_reset(1'b1, 1);
+    invalidate_core_reset(1'b0, 3);
+    invalidate_apb_reset(1'b1, 1);
+    invalidate_apb_reset(1'b0, 3);
   endtask
 
   // Registers
@@ -2433,6 +2797,9 @@ module yarra_xip_tb;
       "random": test_random((seed + 2) % 3);
       "review": test_review();
       "errors": test_errors();
+      "core_reset_reads": test_core_reset_reads();
+      "disable_drain": test_disable_drain();
+      "invalidate_resets": test_invalidate_resets();
       "resets": test_resets();
       "sweep": test_sweep();
       "apb": test_apb();
