@@ -285,8 +285,9 @@ and AXI bursts in flight. The flash controller and the bus matrix port must ther
 itself, and reads accepted meanwhile wait for it. If ENABLE is clear, they are answered with SLVERR.
 
 An APB reset alone clears CTRL, the keys and the APB side of every crossing. The core sees ENABLE fall and
-disables as if software had cleared it. Software must therefore load the keys again after an APB reset. The
-interface document, section Clocks and resets, gives the exact behaviour.
+disables as if software had cleared it. Software must therefore load the keys again after an APB reset. Either
+reset alone also clears a pending INVALIDATE in both domains, because the next enable empties the cache anyway.
+The interface document, section Clocks and resets, gives the exact behaviour.
 
 Port budgets and loads
 ----------------------

@@ -281,7 +281,8 @@ numbered as in FIPS 197, so the key 000102...0f of its Appendix C.1 has word 0 =
 ``apb_pstrb`` byte by byte. A write to CTRL with ``apb_pstrb[0]`` low changes nothing and is never refused.
 
 STATUS.ENABLED is set while the core is enabled, as seen through a synchronizer, so it follows CTRL.ENABLE
-some time later. STATUS.INVALIDATING is set from an INVALIDATE request until the core has finished it.
+some time later. STATUS.INVALIDATING is set from an INVALIDATE request until the core has finished it or a
+reset has cleared it (see Clocks and resets).
 
 A write is refused with ``apb_pslverr`` and changes nothing in these cases:
 

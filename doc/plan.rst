@@ -211,9 +211,10 @@ Clocks, resets and modes
      - scan_en = 1, scan_mode = 1
 
 ENABLE and the INVALIDATE request toggle cross from clk_apb to clk_core through two-flop synchronizers, and
-ENABLED and the invalidate done toggle cross back the same way. The keys cross as held data: they are written
-only while the core is disabled and copied by the core on the rising edge of its synchronized ENABLE. These
-paths and the asynchronous resets are bounded with a maximum delay of 7.0 ns.
+ENABLED and the invalidate done toggle cross back the same way. Both toggles are cleared by either reset,
+through a reset synchronizer in each domain, so a reset of one side leaves them equal. The keys cross as held
+data: they are written only while the core is disabled and copied by the core on the rising edge of its
+synchronized ENABLE. These paths and the asynchronous resets are bounded with a maximum delay of 7.0 ns.
 
 Scan is mux-D (sg13g2_sdfrbpq_1) with eight chains on clk_core and one on clk_apb. Register banks with a common
 enable are gated with sg13g2_slgcp_1, whose test enable is scan_en. In scan_mode the reset synchronizers pass

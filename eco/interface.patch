@@ -37,9 +37,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +of 0x0 then clears ENABLE and leaves PLAIN_BOOT set.
 +
  STATUS.ENABLED is set while the core is enabled, as seen through a synchronizer, so it follows CTRL.ENABLE
- some time later. STATUS.INVALIDATING is set from an INVALIDATE request until the core has finished it.
- 
-@@ -296,11 +302,11 @@
+ some time later. STATUS.INVALIDATING is set from an INVALIDATE request until the core has finished it or a
+ reset has cleared it (see Clocks and resets).
+@@ -297,11 +303,11 @@
  ------------------
  
  Software writes both keys while ENABLE is 0, sets ENABLE, and waits for STATUS.ENABLED. The core sees ENABLE
@@ -56,7 +56,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  When ENABLE falls, the core stops allocating. Every line of a burst that is looked up from then on returns
  SLVERR beats, so bursts in progress complete. Lines already in flight finish with the keys they started with.
-@@ -309,10 +315,10 @@
+@@ -310,10 +316,10 @@
  
  If ENABLE falls while the core is still enabling (this can happen through an APB reset), the sequence stops at
  once, and the next rise of ENABLE starts it again from the key copy. The core therefore never reports ENABLED
@@ -70,7 +70,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Invalidate
  ----------
-@@ -327,6 +333,29 @@
+@@ -328,6 +334,29 @@
  the request (see Clocks and resets) and makes the core start its wait and walk again. The disable that the
  reset causes then ends the walk as every disable does.
  
