@@ -39,10 +39,7 @@
       "+test=errors",
       "+test=resets",
       "+test=sweep",
-      "+test=apb",
-      "+test=core_reset_reads",
-      "+test=disable_drain",
-      "+test=invalidate_resets"
+      "+test=apb"
     ]
   },
   "spec": "doc/interface.rst",

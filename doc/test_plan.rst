@@ -134,8 +134,8 @@ Three rules of the interface document are held in every run:
   more after either reset was asserted must show INVALIDATING clear unless INVALIDATE has been written since,
   and such a write must be taken.
 
-The runs ``core_reset_reads``, ``disable_drain`` and ``invalidate_resets`` drive the cases that these rules are
-about.
+The ``resets`` run drives the cases of the first and third rule on purpose, and the ``apb`` run those of the
+second.
 
 Runs
 ----
@@ -189,7 +189,7 @@ Runs
        exactly on a rising edge of its own clock. An AR in the first cycle after each core reset and an
        APB read in the first cycle after each APB reset. Then S2 at three points of the enable sequence, an
        enable with the keys left at their reset value (zero), the length of the enable sequence after a core
-       reset, and S7.
+       reset, and S7. Then reads after a core reset and resets after an invalidate (below).
      - R5, S2, S7, resets
    * - ``+test=sweep``
      - The start of an APB reset, a core reset, or both, stepped one core cycle at a time over the ENABLE
@@ -197,13 +197,13 @@ Runs
        coarsely in between, with new keys at every point. After each point the block must enable with the
        expected keys and return correct data.
      - resets between clocks, S2
-   * - ``+test=core_reset_reads``
+   * - ``+test=resets``, reads after a core reset
      - Four core resets of 4 cycles with ENABLE set and nothing outstanding, released between two edges. After
        each, a single-beat INCR on an uncached line is taken at the 4th, 5th, 6th or 7th ``clk_core`` edge
        after the release, with ARVALID high from the first edge for the 4th. The read must wait for the
        re-enable, cause one flash request and return OKAY with the line's data.
      - reads during the enable after a core reset
-   * - ``+test=disable_drain``
+   * - ``+test=apb``, disable with beats on R
      - A 4-beat INCR on one line is offered on R with RREADY low, and ENABLE is cleared 20 to 40 cycles later,
        for a hit and a miss, twice each. ENABLED must read 1 in 12 STATUS reads while the beat waits, and 0
        within 2 us once the burst is taken. A 128-beat INCR over 32 cached lines with RREADY high in 30% of
@@ -212,7 +212,7 @@ Runs
        may return OKAY. ENABLE cleared in random traffic that keeps coming with RREADY at 30%, where ENABLED
        must read 0 within 1 us of the first SLVERR beat.
      - disable, key change
-   * - ``+test=invalidate_resets``
+   * - ``+test=resets``, resets after an invalidate
      - Each part starts from both resets together, enables and runs one or three invalidates to the end. A
        core reset of 28 cycles, once with ENABLE set and once with it clear, during which STATUS is read,
        INVALIDATE written and STATUS read again. The write must be taken and INVALIDATING must read 0 before
@@ -225,7 +225,8 @@ Runs
      - Reset values, all 64 offsets read, writes to undefined offsets and to STATUS, keys assembled by byte
        strobes over wrong values, the reserved bit, INVALIDATE while disabled, CTRL writes with PSTRB[0] low,
        every refusal case (ENABLE change during enabling and during disabling, key writes while enabled or
-       while disabling, a second INVALIDATE), then enable, disable, key change and INVALIDATE in traffic
+       while disabling, a second INVALIDATE), then enable, disable, key change and INVALIDATE in traffic. Then
+       disables with beats on R (above).
      - APB registers, S5
 
 The review findings are listed in doc/design_review.rst. S1 to S7 are:
@@ -496,7 +497,7 @@ Running
 ``make bench`` builds the bench with Verilator under ``build/tb/`` and runs every entry of the ``bench`` key of
 ``design.json``. ``make bench-NAME`` runs the entries of ``+test=NAME``. Logs go to ``build/tb/logs/``. The bench
 build uses ``tb/models/sg13g2_slgcp_1.v``, a behavioral model of the clock-gate cell, and the kit's functional
-SRAM models. All thirteen runs take a few seconds together on one thread.
+SRAM models. All ten runs take a few seconds together on one thread.
 
 Coverage and mutants come from ``signoff run signoff/yarra_xip.toml --only coverage,mutants``. The gate-level
 checks read ``build/yarra_xip/6_final.v`` (set ``GATE_NETLIST`` for another netlist) and log to
@@ -527,7 +528,7 @@ in an idle set and, in S6, in a set with held hits. Narrow WRAP bursts whose win
 beats is not visible at the ports and is not checked. The rule that ENABLED falls only after the cached lines
 looked up before the fall have been returned is checked in every run by the beats that follow a read of
 ENABLED = 0. Which lines were looked up before the fall is not visible at the ports, so a late fall is caught
-only in the ``disable_drain`` run, by its bounds of 2 us after the held bursts are taken and 1 us after the
+only in the ``apb`` run, by its bounds of 2 us after the held bursts are taken and 1 us after the
 first SLVERR beat in traffic. The expected SLVERR on an errored block follows the
 line's latest fill, so one-shot errors are used only in directed sequences. FIXED bursts longer than 16 beats
 are not exercised.
@@ -542,7 +543,7 @@ ECO revision
 
 The ECO revision's bench is the base bench with eco/tb.patch applied (``make eco-bench``). Its register image
 keeps CTRL bit 2, and its flash model stores lines 0 to 127 as plaintext while the bit is in force, so a line
-that takes the wrong path shows up as a data mismatch. The thirteen base runs pass on it with the bit clear (the
+that takes the wrong path shows up as a data mismatch. The ten base runs pass on it with the bit clear (the
 ``apb`` run now expects bit 2 to read back). Two runs are added:
 
 .. list-table::

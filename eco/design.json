@@ -40,9 +40,6 @@
       "+test=resets",
       "+test=sweep",
       "+test=apb",
-      "+test=core_reset_reads",
-      "+test=disable_drain",
-      "+test=invalidate_resets",
       "+test=plaintext",
       "+test=plaintext_rate"
     ]

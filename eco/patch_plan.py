@@ -690,7 +690,7 @@ def place_logic(plan, places, reserve):
 def choose_nets(plan, places):
     """Each pin that wants a base function takes the nearest base net with it that has a free
     load. Where every such net is full, a buffer takes over one of its scan data loads, which
-    puts the delay on a shift path only."""
+    puts the delay on a shift path only, or else its load nearest the pin."""
     requests = []
     for name, cell in plan.cells.items():
         for pin, net in cell["pins"].items():
@@ -727,7 +727,17 @@ def choose_nets(plan, places):
                 plan.loads[port_net] = plan.loads.get(port_net, 0) + 1
                 plan.report.append(f"Fanout: {full} is full, so {buffer_name} is a second buffer on {port_net}")
             else:
-                raise ValueError(f"net {full} has no free load, no scan data load to move and no port")
+                # A full net inside the block gets a buffer that takes over the load nearest the new
+                # pin, so one base path gains the buffer's delay, which the repair stage times
+                movable = [load for load in plan.base.netlist.loads[full] if load not in rewired]
+                if not movable:
+                    raise ValueError(f"net {full} has no free load and no load to move")
+                instance, load_pin = min(movable, key=lambda load: distance(plan.base.place(load[0]), point))
+                buffer["pins"]["A"] = full
+                buffer["place"] = mean([plan.base.place(instance), point])
+                plan.connects.append((instance, load_pin, chosen))
+                rewired.add((instance, load_pin))
+                plan.report.append(f"Fanout: {full} is full, so {buffer_name} takes over {plain(instance)}/{load_pin}")
         else:
             plan.loads[chosen] = plan.loads.get(chosen, 0) + 1
         if isinstance(name, tuple):

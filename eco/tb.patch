@@ -952,10 +952,10 @@ diff -ruN a/tb/yarra_xip_tb.sv b/tb/yarra_xip_tb.sv
        default: watchdog_us = 1500.0;
      endcase
  
-@@ -2803,6 +3366,8 @@
-       "resets": test_resets();
-       "sweep": test_sweep();
-       "apb": test_apb();
+@@ -2810,6 +3373,8 @@
+         drain();
+         test_disable_drain();
+       end
 +      "plaintext": test_plaintext();
 +      "plaintext_rate": test_plaintext_rate();
        default: report_error($sformatf("unknown test '%s'", test_name));

@@ -51,7 +51,8 @@ module yarra_xip #(
   // Resets
   logic core_rst_n;
   logic apb_rst_n;
-  logic handshake_rst_in_n;
+  logic core_handshake_rst_in_n;
+  logic apb_handshake_rst_in_n;
   logic core_handshake_rst_n;
   logic apb_handshake_rst_n;
 
@@ -167,19 +168,21 @@ module yarra_xip #(
   );
 
   // The invalidate request and done toggles are cleared by either reset on both sides, so a reset of
-  // one side alone leaves them equal
-  assign handshake_rst_in_n = rst_core_n && rst_apb_n;
+  // one side alone leaves them equal. In scan mode each side takes only its own reset, so that no reset
+  // path crosses between the clocks while shifting.
+  assign core_handshake_rst_in_n = rst_core_n && (rst_apb_n || scan_mode);
+  assign apb_handshake_rst_in_n = rst_apb_n && (rst_core_n || scan_mode);
 
   reset_sync core_handshake_reset_sync (
     .clk       (clk_core),
-    .rst_in_n  (handshake_rst_in_n),
+    .rst_in_n  (core_handshake_rst_in_n),
     .scan_mode (scan_mode),
     .rst_out_n (core_handshake_rst_n)
   );
 
   reset_sync apb_handshake_reset_sync (
     .clk       (clk_apb),
-    .rst_in_n  (handshake_rst_in_n),
+    .rst_in_n  (apb_handshake_rst_in_n),
     .scan_mode (scan_mode),
     .rst_out_n (apb_handshake_rst_n)
   );

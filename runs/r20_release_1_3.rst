@@ -277,4 +277,6 @@ over the transition limit) and made the same round (17 cells added, 5 resized, 4
 times so far: 1_synth 178 s, 3_place 993 s, 4_2_cts 268 s, 4_3_repair 207 s, 5_1_grt 1,260 s, 5_2_route
 8,658 s.
 
-At the time of writing R21 was in its functional timing ECO; its sign-off results are not yet in this record.
+R21 did not finish. The session that ran it ended during its functional timing ECO, and the machine was then
+replaced, so its build folder and logs were lost with it. No sign-off result of R21 exists. The next clean build
+from an empty folder is R22 (runs/r22_control_mends.rst), of a later commit.

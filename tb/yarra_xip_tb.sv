@@ -2797,12 +2797,19 @@ module yarra_xip_tb;
       "random": test_random((seed + 2) % 3);
       "review": test_review();
       "errors": test_errors();
-      "core_reset_reads": test_core_reset_reads();
-      "disable_drain": test_disable_drain();
-      "invalidate_resets": test_invalidate_resets();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        drain();
+        test_core_reset_reads();
+        drain();
+        test_invalidate_resets();
+      end
       "sweep": test_sweep();
-      "apb": test_apb();
+      "apb": begin
+        test_apb();
+        drain();
+        test_disable_drain();
+      end
       default: report_error($sformatf("unknown test '%s'", test_name));
     endcase
     drain();
