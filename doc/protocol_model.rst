@@ -336,7 +336,7 @@ the models and must be carried into the specification and the RTL.
    the models do. The APB request register and its done synchronizer, and
    the core's request synchronizer and done flop, are reset asynchronously
    by either reset and released through a reset synchronizer in their own
-   clock domain. Where the models abandon a running walk, the RTL starts
+   clock domain (in scan mode each side takes only its own reset). Where the models abandon a running walk, the RTL starts
    its wait and walk again after an APB reset, which only adds a walk
    before the disable that the reset causes. The bench run ``review``
    replays the counterexample (APB reset right after an INVALIDATE, then
