@@ -6,6 +6,7 @@ module beat_word_miter #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             handshake_rst_n,
   input  logic             scan_en,
 
   input  logic             enable,
@@ -23,6 +24,7 @@ module beat_word_miter #(
   input  logic [1:0]       beat_read_word,
   input  logic [1:0]       idle_word,
   input  logic             pin_release,
+  input  logic             enabled_beats_pending,
 
   input  logic [3:0]       entry_live,
   input  logic [3:0][18:0] entry_line,
@@ -150,7 +152,7 @@ module beat_word_miter #(
 
   always_comb begin
     if (!started) begin
-      assume (!rst_n && !clk);
+      assume (!rst_n && !handshake_rst_n && !clk);
     end
   end
 
@@ -166,6 +168,7 @@ module beat_word_miter #(
     assert (original.key_wait == masked.key_wait);
     assert (original.invalidate_state == masked.invalidate_state);
     assert (original.request_seen == masked.request_seen);
+    assert (original.handshake_live == masked.handshake_live);
     assert (original.walk_set == masked.walk_set);
     assert (original.capture_stage == masked.capture_stage);
     assert (original.decide_stage == masked.decide_stage);

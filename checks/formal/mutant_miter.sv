@@ -52,6 +52,7 @@ module mutant_miter #(
   logic         original_beat_read_both;
   logic [1:0]   original_beat_read_word;
   logic         original_pin_release;
+  logic         original_enabled_beats_pending;
   logic [1:0]   original_entry_read_entry;
   logic [1:0]   original_entry_read_word;
   logic         original_reader_done;
@@ -74,6 +75,7 @@ module mutant_miter #(
     .beat_read_both    (original_beat_read_both),
     .beat_read_word    (original_beat_read_word),
     .pin_release       (original_pin_release),
+    .enabled_beats_pending (original_enabled_beats_pending),
     .entry_read_entry  (original_entry_read_entry),
     .entry_read_word   (original_entry_read_word),
     .entry_read_data   (entry_read_data),
@@ -97,6 +99,7 @@ module mutant_miter #(
   logic         mutant_beat_read_both;
   logic [1:0]   mutant_beat_read_word;
   logic         mutant_pin_release;
+  logic         mutant_enabled_beats_pending;
   logic [1:0]   mutant_entry_read_entry;
   logic [1:0]   mutant_entry_read_word;
   logic [63:0]  mutant_entry_read_data;
@@ -120,6 +123,7 @@ module mutant_miter #(
     .beat_read_both    (mutant_beat_read_both),
     .beat_read_word    (mutant_beat_read_word),
     .pin_release       (mutant_pin_release),
+    .enabled_beats_pending (mutant_enabled_beats_pending),
     .entry_read_entry  (mutant_entry_read_entry),
     .entry_read_word   (mutant_entry_read_word),
     .entry_read_data   (mutant_entry_read_data),
@@ -166,6 +170,7 @@ module mutant_miter #(
     same_beat_read_both: assert (original_beat_read_both == mutant_beat_read_both);
     same_beat_read_word: assert (!original_beat_read_valid || (original_beat_read_word == mutant_beat_read_word));
     same_pin_release: assert (original_pin_release == mutant_pin_release);
+    same_enabled_beats_pending: assert (original_enabled_beats_pending == mutant_enabled_beats_pending);
     same_entry_read_entry: assert (original_entry_read_entry == mutant_entry_read_entry);
     same_reader_done: assert (original_reader_done == mutant_reader_done);
     same_reader_done_entry: assert (original_reader_done_entry == mutant_reader_done_entry);
@@ -273,6 +278,8 @@ module mutant_miter #(
       for (int i = 0; i < 3; i++) begin
         assert (original.skid[i] == mutant.skid[i]);
       end
+      assert (original.skid_enabled == mutant.skid_enabled);
+      assert (original.out_enabled == mutant.out_enabled);
     end
   end
 
