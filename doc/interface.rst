@@ -306,7 +306,8 @@ enabled.
 When ENABLE falls, the core stops allocating. Every line of a burst that is looked up from then on returns
 SLVERR beats, so bursts in progress complete. Lines already in flight finish with the keys they started with.
 STATUS.ENABLED falls once every fill-buffer entry is free and R has taken the last beat of every line that was
-looked up before the core saw ENABLE fall. Beats of lines looked up later do not hold it. While disabled, every read is answered with SLVERR beats.
+looked up before the core saw ENABLE fall. Beats of lines looked up later do not hold it. While disabled, every
+read is answered with SLVERR beats.
 
 If ENABLE falls while the core is still enabling (this can happen through an APB reset), the sequence stops at
 once, and the next rise of ENABLE starts it again from the key copy. The core therefore never reports ENABLED

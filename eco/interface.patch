@@ -56,7 +56,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  When ENABLE falls, the core stops allocating. Every line of a burst that is looked up from then on returns
  SLVERR beats, so bursts in progress complete. Lines already in flight finish with the keys they started with.
-@@ -310,10 +316,10 @@
+@@ -311,10 +317,10 @@
  
  If ENABLE falls while the core is still enabling (this can happen through an APB reset), the sequence stops at
  once, and the next rise of ENABLE starts it again from the key copy. The core therefore never reports ENABLED
@@ -70,7 +70,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Invalidate
  ----------
-@@ -328,6 +334,29 @@
+@@ -329,6 +335,29 @@
  the request (see Clocks and resets) and makes the core start its wait and walk again. The disable that the
  reset causes then ends the walk as every disable does.
  

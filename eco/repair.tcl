@@ -122,6 +122,34 @@ proc eco_pins {nets} {
   return $pins
 }
 
+# Base nets with a slew or capacitance miss. The base revision signs off with
+# none, so each one comes from the ECO (a slower input, say) and joins the
+# repair's scope like the ECO's own nets.
+proc electrical_nets {} {
+  global block reports scan_en
+  set_case_analysis 0 $scan_en
+  set report $reports/7_3_electrical_scope.txt
+  report_check_types -max_slew -max_capacitance -violators -verbose > $report
+  unset_case_analysis $scan_en
+  set missed {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Pin (\S+) } $line -> pin]} { dict set missed $pin 1 }
+  }
+  close $file
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      if {[dict exists $missed [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]} {
+        dict set found [$net getName] 1
+        break
+      }
+    }
+  }
+  return $found
+}
+
 # Logic cells added and moved against the base, as the ECO's goal counts them
 proc physical {master} {
   return [expr {[$master getType] ne "CORE" || [string match {sg13g2_fill_*} [$master getName]] ||
@@ -265,6 +293,14 @@ proc gains {figures best} {
 set state_file $build/7_3_repair_state.txt
 extract_corners $build/$input
 set nets [eco_nets]
+set joined 0
+foreach name [dict keys [electrical_nets]] {
+  if {![dict exists $nets $name]} {
+    dict set nets $name 1
+    incr joined
+  }
+}
+puts "Base nets with a slew or capacitance miss joined to the ECO's nets: $joined"
 set eco_pin_names [eco_pins $nets]
 set figures [timing_figures [expr {$round == 1 ? "before" : "round[expr {$round - 1}]"}] $eco_pin_names]
 if {$round == 1} {
