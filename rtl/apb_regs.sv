@@ -1,8 +1,9 @@
 // APB4 register block: CTRL, STATUS and the two write-only keys.
 // Every access is decided in the cycle before its access phase, and the read data, PSLVERR and the
-// write permission are held in flops through that phase, so the port sees no wait state and no logic
-// sits between the outputs and their flops. Register writes happen at the end of the access phase
-// through one clock gate per bank (CTRL, and each byte lane of each key).
+// write permission are held in flops through that phase, so no logic sits between the outputs and
+// their flops. The port adds no wait state, except to a write that sets INVALIDATE while a core reset
+// holds the invalidate handshake (see PREADY below). Register writes happen at the end of the access
+// phase through one clock gate per bank (CTRL, and each byte lane of each key).
 module apb_regs (
   input  logic         clk,
   input  logic         rst_n,
@@ -43,6 +44,7 @@ module apb_regs (
   logic enable_change;
   logic invalidate_set;
   logic ctrl_refused;
+  logic invalidate_wait;
   logic key_refused;
   logic write_refused;
   logic access_error;
@@ -105,6 +107,12 @@ module apb_regs (
   assign setup_phase = apb_psel && !(apb_penable && apb_pready);
   assign access_done = apb_psel && apb_penable && apb_pready;
 
+  // A write that sets INVALIDATE waits while the APB half of the invalidate handshake is in reset,
+  // which a core reset also asserts and which only clk_apb edges release, so that the toggle it
+  // writes is never held in reset; any other access and every access after an APB reset alone
+  // keep their timing
+  assign invalidate_wait = apb_pwrite && is_ctrl && invalidate_set && !handshake_rst_n;
+
   // PREADY rises only once both synchronizers hold core values, so that the first access after a
   // reset already decides on a true STATUS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -119,7 +127,7 @@ module apb_regs (
       key_word <= 2'd0;
     end else begin
       settle <= {settle[0], 1'b1};
-      apb_pready <= settle[1];
+      apb_pready <= settle[1] && !(setup_phase && invalidate_wait);
       apb_prdata <= (setup_phase && !apb_pwrite) ? read_value : 32'h0;
       apb_pslverr <= setup_phase && access_error;
       ctrl_write_allowed <= setup_phase && apb_pwrite && is_ctrl && !access_error && apb_pstrb[0];
