@@ -276,7 +276,10 @@ domain to see every crossing signal change. The resets may be asserted in any or
 While a domain is in reset, and for the two cycles of its synchronizer after the release, no port of that
 domain accepts a transfer. During a core reset ``axi_arready``, ``axi_rvalid``, ``flash_req_valid`` and
 ``flash_rsp_ready`` are low. During an APB reset ``apb_pready`` is low, and it rises at the fifth ``clk_apb``
-edge after ``rst_apb_n`` rises. Masters should wait for the ready signal rather than count cycles.
+edge after ``rst_apb_n`` rises. A write to CTRL with INVALIDATE set also waits during a core reset, with
+``apb_pready`` low, and completes at the fourth ``clk_apb`` edge after ``rst_core_n`` rises at the earliest,
+even when ``clk_apb`` was stopped across the reset. Masters should wait for the ready signal rather than count
+cycles. Software that writes INVALIDATE while the core is held in reset stalls the APB bus until the reset ends.
 
 A core reset alone clears the fill buffers, the AR and R queues and the LRU state, and abandons flash requests
 and AXI bursts in flight. The flash controller and the bus matrix port must therefore be reset together with
@@ -286,7 +289,8 @@ itself, and reads accepted meanwhile wait for it. If ENABLE is clear, they are a
 An APB reset alone clears CTRL, the keys and the APB side of every crossing. The core sees ENABLE fall and
 disables as if software had cleared it. Software must therefore load the keys again after an APB reset. Either
 reset alone also clears a pending INVALIDATE in both domains, because the next enable empties the cache anyway.
-The interface document, section Clocks and resets, gives the exact behaviour.
+Every INVALIDATE write that completes runs, one started during a core reset too. The interface document,
+section Clocks and resets, gives the exact behaviour.
 
 Port budgets and loads
 ----------------------

@@ -40,6 +40,13 @@ rises. ``apb_pready`` is low during an APB reset and rises at the fifth ``clk_ap
 rises, because the STATUS synchronizers must hold the core's values before the first access is decided. A
 master should wait for the ready signal rather than count cycles after reset.
 
+A core reset also holds the APB side of the invalidate handshake, which two ``clk_apb`` flops release. A write
+to CTRL with INVALIDATE set waits with ``apb_pready`` low while that side is held. It waits during a core reset,
+and after it until its access phase can end at the fourth ``clk_apb`` edge after ``rst_core_n`` rises, whether
+``clk_apb`` ran during the reset or was stopped. It then completes and runs like any other INVALIDATE. Every
+other APB access keeps its timing during and after a core reset. A master that writes INVALIDATE while the core
+is held in reset therefore holds the APB bus until the reset ends.
+
 A core reset alone clears the fill buffers, the AR and R queues and the LRU state, and abandons flash requests in
 flight. The flash controller and the bus matrix port must therefore be reset together with the core. The tags are
 not cleared by the reset. They are written invalid by the walk that every enable runs. If ENABLE is set when the
@@ -48,8 +55,7 @@ accepted meanwhile, from the first cycle that ARREADY allows, wait for ENABLED. 
 answered with SLVERR.
 
 Either reset alone also clears the INVALIDATE request on both sides, so STATUS.INVALIDATING reads 0 during and
-after it, and an INVALIDATE written during a core reset is taken and has no effect. The next enable empties the
-cache anyway.
+after it until the next INVALIDATE write completes.
 
 An APB reset alone clears CTRL, the keys and the APB side of every crossing. The core sees ENABLE fall and
 disables exactly as if software had cleared it. STATUS holds the core's state again before the first access
@@ -249,7 +255,9 @@ APB registers
      - 1
      - out
 
-The slave follows APB4 and has no wait states: ``apb_pready`` is high in every access phase outside reset.
+The slave follows APB4. ``apb_pready`` is high in every access phase outside an APB reset, except for a write
+to CTRL with INVALIDATE set during a core reset and up to the fourth ``clk_apb`` edge after it (see Clocks and
+resets).
 ``apb_prdata`` is zero except in the access phase of a read of CTRL or STATUS.
 
 .. list-table::

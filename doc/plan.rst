@@ -212,8 +212,10 @@ Clocks, resets and modes
 
 ENABLE and the INVALIDATE request toggle cross from clk_apb to clk_core through two-flop synchronizers, and
 ENABLED and the invalidate done toggle cross back the same way. Both toggles are cleared by either reset,
-through a reset synchronizer in each domain, so a reset of one side leaves them equal. In scan mode each side
-takes only its own reset, so no reset path crosses between the clocks while shifting. The keys cross as held
+through a reset synchronizer in each domain, so a reset of one side leaves them equal. Only clk_apb edges
+release the APB side after a core reset, and clk_apb may be stopped then, so a CTRL write that sets INVALIDATE
+waits with PREADY low until the APB side is out of reset. In scan mode each side takes only its own reset, so
+no reset path crosses between the clocks while shifting. The keys cross as held
 data: they are written only while the core is disabled and copied by the core on the rising edge of its
 synchronized ENABLE. These paths and the asynchronous resets are bounded with a maximum delay of 7.0 ns.
 

@@ -336,7 +336,12 @@ the models and must be carried into the specification and the RTL.
    the models do. The APB request register and its done synchronizer, and
    the core's request synchronizer and done flop, are reset asynchronously
    by either reset and released through a reset synchronizer in their own
-   clock domain (in scan mode each side takes only its own reset). Where the models abandon a running walk, the RTL starts
+   clock domain (in scan mode each side takes only its own reset). The
+   models release both sides at the end of a reset in one step. In the RTL
+   only ``clk_apb`` edges release the APB side after a core reset, so a
+   write that sets INVALIDATE waits with PREADY low until they have, and
+   every INVALIDATE write that completes toggles the request, as in the
+   models. Where the models abandon a running walk, the RTL starts
    its wait and walk again after an APB reset, which only adds a walk
    before the disable that the reset causes. The bench run ``review``
    replays the counterexample (APB reset right after an INVALIDATE, then
