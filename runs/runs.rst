@@ -208,3 +208,23 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - 0
      - 52,999 (base), 53,326 (ECO)
      - 60.2% (base), 60.3% (ECO)
+   * - R22 three control mends, first build, stopped (r22_control_mends.rst)
+     - c4b1f6f
+     - base: flow to GDS, shift-mode timing ECO left 11 reset paths; ECO revision: patch planner stopped
+     - +0.136 (base, functional timing ECO's reading)
+     - -83.78 (base, shift mode)
+     - not given
+     - 0
+     - 0
+     - not given
+     - not given
+   * - R23 three control mends, both revisions (r22_control_mends.rst)
+     - 1c6ac2c, ECO repair stage of 7e54726
+     - both: whole sign-off run (SIGNOFF PASS), base release bars, own checks, views read back
+     - +0.173 (base), +0.165 (ECO, repair stage's reading)
+     - 0
+     - +0.053 (base)
+     - 0
+     - 0
+     - 52,662 (base)
+     - 60.0% (base)
