@@ -86,7 +86,8 @@ hold. An invalidate or enable that is seen complete raises that oldest epoch for
 APB master and register image
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Transfers are queued and served back to back, driven 1 ns after the ``clk_apb`` edge. For every write the bench
+Transfers are queued and served back to back, driven 1 ns after the ``clk_apb`` edge. A transfer whose setup
+phase starts while ``clk_apb`` is stopped is driven by its test, with the same timing. For every write the bench
 predicts PSLVERR from the refusal rules of the interface document, where the state of STATUS makes it certain,
 and accepts either outcome where it does not. CTRL reads must match the image of the taken writes, key words and
 undefined offsets must read zero, and PRDATA must be zero outside the access phase of a CTRL or STATUS read.
@@ -98,19 +99,22 @@ STATUS reads are also checked in time:
 * INVALIDATING may not clear before the fills that were in flight at the INVALIDATE write have ended and 256
   core cycles more have passed (when the core is enabled), and may not be set with no request pending.
 
-PREADY must be high in every access phase (no wait states) and low during an APB reset and its two
-synchronizer cycles.
+PREADY must be low during an APB reset and its two synchronizer cycles, and high in every other access phase
+with one exception. A write to CTRL with INVALIDATE set (``apb_pstrb[0]`` and ``apb_pwdata[1]`` high) may wait
+while ``rst_core_n`` is low and until its access phase ends at the fourth ``clk_apb`` edge after the release.
+PREADY low at that edge or later is an error. An edge in the same time step as the release is not counted.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
-``clk_core`` runs at ``+period_ns`` (7.142 ns), ``clk_apb`` at 20 ns with a phase between 0.1 and 19.8 ns
-taken from the run name and seed. Resets are asserted at arbitrary times and held for 4 cycles of their own
-clock unless a test says otherwise. The AXI master and the flash model are reset with the core, as the
-integration requires. During a core reset ARREADY, RVALID, ``flash_req_valid`` and ``flash_rsp_ready`` must
-be low at every ``clk_core`` edge, and PREADY at every ``clk_apb`` edge of an APB reset. Outputs are sampled
-with the values they had before the edge. The first edge after the assertion is checked too, so an output that
-only a clock edge would clear fails there.
+``clk_core`` runs at ``+period_ns`` (7.142 ns), ``clk_apb`` at 20 ns with a phase between 0.1 and 19.8 ns taken
+from the run name and seed. A test can stop ``clk_apb`` low between transfers and start it again at any time, and
+the first rising edge then comes 10 ns after the start. Resets are asserted at arbitrary times and held for 4
+cycles of their own clock unless a test says otherwise. The AXI master and the flash model are reset with the
+core, as the integration requires. During a core reset ARREADY, RVALID, ``flash_req_valid`` and
+``flash_rsp_ready`` must be low at every ``clk_core`` edge, and PREADY at every ``clk_apb`` edge of an APB reset.
+Outputs are sampled with the values they had before the edge. The first edge after the assertion is checked too,
+so an output that only a clock edge would clear fails there.
 
 The enable sequence is also checked by its length. Before a core reset with ENABLE set ends, a burst is queued,
 so ARVALID is high from the first edge after the release and the burst is taken at the first cycle that ARREADY
@@ -132,7 +136,8 @@ Three rules of the interface document are held in every run:
   written again.
 * Either reset clears the INVALIDATE request. A STATUS read whose setup phase starts two ``clk_apb`` cycles or
   more after either reset was asserted must show INVALIDATING clear unless INVALIDATE has been written since,
-  and such a write must be taken.
+  and such a write must be taken. An INVALIDATE written during a core reset completes after it, and then runs
+  like any other.
 
 The ``resets`` run drives the cases of the first and third rule on purpose, and the ``apb`` run those of the
 second.
@@ -189,7 +194,8 @@ Runs
        exactly on a rising edge of its own clock. An AR in the first cycle after each core reset and an
        APB read in the first cycle after each APB reset. Then S2 at three points of the enable sequence, an
        enable with the keys left at their reset value (zero), the length of the enable sequence after a core
-       reset, and S7. Then reads after a core reset and resets after an invalidate (below).
+       reset, and S7. Then reads after a core reset, resets after an invalidate and INVALIDATE after a core
+       reset with ``clk_apb`` stopped (below).
      - R5, S2, S7, resets
    * - ``+test=sweep``
      - The start of an APB reset, a core reset, or both, stepped one core cycle at a time over the ENABLE
@@ -215,12 +221,23 @@ Runs
    * - ``+test=resets``, resets after an invalidate
      - Each part starts from both resets together, enables and runs one or three invalidates to the end. A
        core reset of 28 cycles, once with ENABLE set and once with it clear, during which STATUS is read,
-       INVALIDATE written and STATUS read again. The write must be taken and INVALIDATING must read 0 before
-       and after it, because the core reset clears the request. An APB reset of 4 cycles with six short
-       hits outstanding behind RREADY held low, and again with the core idle. The first STATUS read after it
-       must show INVALIDATING clear, and the INVALIDATE written next must be taken. Every line read afterwards
-       must be requested from flash again and return the new contents.
+       INVALIDATE written and STATUS read again. The first read must show INVALIDATING clear, because the core
+       reset clears the request. The write must wait out the reset, be taken at the fourth ``clk_apb`` edge
+       after the release (two wait states), and the read behind it must show INVALIDATING set. An APB reset
+       of 4 cycles with six short hits outstanding behind RREADY held low, and again with the core idle. The
+       first STATUS read after it must show INVALIDATING clear, and the INVALIDATE written next must be taken.
+       Every line read afterwards must be requested from flash again and return the new contents.
      - invalidate, resets
+   * - ``+test=resets``, INVALIDATE with ``clk_apb`` stopped
+     - Five rounds. Keys and ENABLE are written and ENABLED is seen, then ``clk_apb`` is stopped and the core
+       is reset for 4 cycles. Eight 4-beat INCR bursts, one at the base of each of eight consecutive lines,
+       wait for the re-enable and must each cause one flash request and return OKAY. The flash contents change
+       50, 400, 700 or 2,000 cycles later. The setup phase of a CTRL write of 0x3 is then driven with the
+       clock stopped (three rounds) or after its first edge (two rounds), and ``clk_apb`` restarts at 50 MHz
+       in five phases to ``clk_core``. The write must be taken at the fourth edge, and the next STATUS read
+       must show INVALIDATING set. Once it clears, the same eight bursts must each cause a new flash request
+       and return OKAY with the new contents.
+     - invalidate after a core reset with ``clk_apb`` stopped
    * - ``+test=apb``
      - Reset values, all 64 offsets read, writes to undefined offsets and to STATUS, keys assembled by byte
        strobes over wrong values, the reserved bit, INVALIDATE while disabled, CTRL writes with PSTRB[0] low,

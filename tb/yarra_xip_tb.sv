@@ -12,6 +12,8 @@ module yarra_xip_tb;
   logic rst_apb_n = 1'b0;
   real core_period = 7.142;
   real apb_phase = 0.0;
+  bit apb_clock_run = 1'b1;
+  bit apb_clock_parked = 1'b0;
 
   // AXI read port
   logic [7:0] axi_arid = '0;
@@ -173,8 +175,28 @@ module yarra_xip_tb;
     // A different clk_apb phase in every run
     apb_phase = 0.137 + real'((hash & 32'h7fffffff) % 197) / 10.0;
     #(apb_phase);
-    forever #10.0 clk_apb = ~clk_apb;
+    forever begin
+      #10.0 clk_apb = 1'b1;
+      #10.0 clk_apb = 1'b0;
+      if (!apb_clock_run) begin
+        apb_clock_parked = 1'b1;
+        wait (apb_clock_run);
+        apb_clock_parked = 1'b0;
+      end
+    end
   end
+
+  // clk_apb stops low after its next falling edge and restarts with a rising edge half a period after
+  // the call
+  task automatic stop_apb_clock();
+    apb_clock_run = 1'b0;
+    wait (apb_clock_parked);
+  endtask
+
+  task automatic start_apb_clock();
+    apb_clock_run = 1'b1;
+    wait (!apb_clock_parked);
+  endtask
 
   initial begin
     #1000.0;
@@ -784,10 +806,42 @@ module yarra_xip_tb;
   localparam int EXPECT_AUTO = 3;
 
 
-  // A late PREADY is reported once for each APB reset
+  // A late PREADY is reported once for each APB reset, a late INVALIDATE write once for each core reset
   bit pready_late_reported = 1'b0;
+  bit invalidate_late_reported = 1'b0;
+
+  // clk_apb edges since rst_core_n last changed, the first eight with their times. An edge in the same
+  // time step as the change is left out, because the synchronizer may not have taken it either.
+  int core_release_apb_count = 0;
+  realtime core_release_apb_edges[$];
+  realtime t_core_change = 0.0;
+
+  always @(rst_core_n) begin
+    core_release_apb_count = 0;
+    core_release_apb_edges.delete();
+    t_core_change = $realtime;
+    invalidate_late_reported = 1'b0;
+  end
+
+  function automatic int core_release_edge(realtime t);
+    foreach (core_release_apb_edges[i])
+      if (core_release_apb_edges[i] == t)
+        return i + 1;
+    return 0;
+  endfunction
+
+  function automatic bit invalidate_on_bus();
+    return apb_pwrite && apb_paddr == 6'h00 && apb_pstrb[0] && apb_pwdata[1];
+  endfunction
 
   always @(posedge clk_apb) begin
+    if (rst_core_n && $realtime > t_core_change) begin
+      if (core_release_apb_count < 1000000)
+        core_release_apb_count++;
+      if (core_release_apb_edges.size() < 8)
+        core_release_apb_edges.push_back($realtime);
+    end
+
     if (!rst_apb_n) begin
       pready_late_reported = 1'b0;
       if (apb_reset_edges >= 1 && apb_pready)
@@ -795,7 +849,16 @@ module yarra_xip_tb;
     end else if (apb_psel && apb_penable) begin
       if (since_apb_release < 2 && apb_pready)
         report_error($sformatf("PREADY high in synchronizer cycle %0d after the APB reset", since_apb_release + 1));
-      if (since_apb_release >= 5 && !apb_pready && !pready_late_reported) begin
+
+      // INVALIDATE waits while the core reset holds the APB side of the handshake, and at most until
+      // its access phase ends at the 4th clk_apb edge after the release
+      if (since_apb_release >= 5 && !apb_pready && invalidate_on_bus()) begin
+        if (rst_core_n && core_release_apb_count >= 4 && !invalidate_late_reported) begin
+          invalidate_late_reported = 1'b1;
+          report_error($sformatf("PREADY low at clk_apb edge %0d after the core reset for a CTRL write with INVALIDATE set, which must end at edge 4",
+                                 core_release_apb_count));
+        end
+      end else if (since_apb_release >= 5 && !apb_pready && !pready_late_reported) begin
         pready_late_reported = 1'b1;
         report_error($sformatf("PREADY low in an access phase %0d APB cycles after the APB reset ended (%s of offset 0x%02h)",
                                since_apb_release + 1, apb_pwrite ? "write" : "read", 8'(apb_paddr) << 2));
@@ -997,6 +1060,9 @@ module yarra_xip_tb;
     end
   endfunction
 
+  // Set while a test drives the APB pins itself
+  bit apb_bus_taken = 1'b0;
+
   // The master drives 1 ns after the clock edge: in Verilator a non-blocking assignment from a task
   // takes effect before the always blocks of the same edge have sampled
   initial begin : apb_master
@@ -1004,7 +1070,7 @@ module yarra_xip_tb;
     int verdict;
     forever begin
       @(posedge clk_apb);
-      while (apb_requests.size() != 0 && !run_over) begin
+      while (apb_requests.size() != 0 && !run_over && !apb_bus_taken) begin
         request = apb_requests.pop_front();
         request.t_start = $realtime;
         #1.0;
@@ -1044,7 +1110,7 @@ module yarra_xip_tb;
         request.done = 1'b1;
       end
       #1.0;
-      if (apb_requests.size() == 0) begin
+      if (apb_requests.size() == 0 && !apb_bus_taken) begin
         apb_psel = 1'b0;
         apb_penable = 1'b0;
         apb_pwrite = 1'b0;
@@ -2563,11 +2629,13 @@ module yarra_xip_tb;
 
   // A core reset of 28 cycles after finished invalidates. STATUS is read and INVALIDATE written during
   // it, and STATUS read again. The three transfers are queued at once, 45 ns into the reset so that the
-  // reset has crossed to the APB side, and they end within 185 ns, inside the reset's 200 ns.
+  // reset has crossed to the APB side. The write waits out the reset, so the read behind it comes after.
   task automatic invalidate_core_reset(bit enabled, int invalidates);
     bit [18:0] lines[4];
     apb_request_c invalidate_write;
     apb_request_c status_after;
+    realtime t_release;
+    int end_edge;
 
     invalidate_reset_start(invalidates);
     if (!enabled)
@@ -2580,7 +2648,10 @@ module yarra_xip_tb;
     wait_core(20);
 
     fork
-      pulse_core_reset(28.0);
+      begin
+        pulse_core_reset(28.0);
+        t_release = $realtime;
+      end
       begin
         #45.0;
         epoch++;
@@ -2590,11 +2661,18 @@ module yarra_xip_tb;
         apb_wait(status_after);
       end
     join
-    if (status_after.t_end > t_core_reset + 28.0 * core_period)
-      report_error("bench: the STATUS read after the INVALIDATE write ended after the core reset");
-    // Either reset clears the request on both sides, so a write during the core reset leaves nothing pending
-    if (status_after.rdata[1])
-      report_error($sformatf("core reset: STATUS read 0x%08h after an INVALIDATE written during the core reset, which clears the request",
+    if (invalidate_write.t_start >= t_release)
+      report_error("bench: the INVALIDATE write started after the core reset");
+
+    // Ended at the 4th clk_apb edge after the release and still pending in the next read
+    end_edge = core_release_edge(invalidate_write.t_end);
+    if (end_edge != 4)
+      report_error($sformatf("core reset: INVALIDATE written during the core reset ended %s, expected at the 4th clk_apb edge after the release",
+                             end_edge != 0 ? $sformatf("at clk_apb edge %0d after the release", end_edge)
+                             : invalidate_write.t_end < t_release ? "during the reset"
+                             : "later than the 8th clk_apb edge after the release"));
+    if (!status_after.rdata[1])
+      report_error($sformatf("core reset: STATUS read 0x%08h after an INVALIDATE that waited for the end of the core reset, expected INVALIDATING set",
                              status_after.rdata));
 
     recover_core_reset();
@@ -2658,6 +2736,142 @@ module yarra_xip_tb;
     invalidate_core_reset(1'b0, 3);
     invalidate_apb_reset(1'b1, 1);
     invalidate_apb_reset(1'b0, 3);
+  endtask
+
+  // INVALIDATE after a core reset with clk_apb stopped
+
+  function automatic void drive_setup(apb_request_c request);
+    request.t_start = $realtime;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = request.write;
+    apb_paddr = 6'(request.addr >> 2);
+    apb_pwdata = request.wdata;
+    apb_pstrb = request.strb;
+  endfunction
+
+  // CTRL = 0x3 as the first transfer after clk_apb starts again, phase_ns after a clk_core edge. The
+  // test drives the pins, because the setup phase starts while the clock is still stopped (early) or
+  // after the first edge. Edges are counted from the restart.
+  task automatic invalidate_at_restart(bit early, real phase_ns, output int end_edge);
+    apb_request_c request = new();
+    bit ready;
+
+    request.write = 1'b1;
+    request.addr = REG_CTRL;
+    request.wdata = 32'h3;
+    request.strb = 4'hf;
+    apb_bus_taken = 1'b1;
+    @(posedge clk_core);
+    #(phase_ns);
+    if (early)
+      drive_setup(request);
+
+    start_apb_clock();
+    @(posedge clk_apb);
+    end_edge = 1;
+    if (!early) begin
+      #1.0;
+      drive_setup(request);
+      @(posedge clk_apb);
+      end_edge++;
+    end
+    #1.0;
+    apb_penable = 1'b1;
+    do begin
+      @(posedge clk_apb);
+      end_edge++;
+      ready = apb_pready;
+    end while (!ready && end_edge < 12);
+    request.rdata = apb_prdata;
+    request.slverr = apb_pslverr;
+    request.t_end = $realtime;
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_bus_taken = 1'b0;
+
+    if (!ready) begin
+      report_error($sformatf("INVALIDATE at the clk_apb restart: PREADY still low at edge %0d", end_edge));
+      finish_run();
+    end
+    apb_total++;
+    check_transfer(request, EXPECT_OK);
+    request.done = 1'b1;
+  endtask
+
+  // A 4-beat INCR at the base of each of eight consecutive lines. Each line must be requested from flash
+  // once and every beat must be OKAY, and the scoreboard checks the data.
+  task automatic read_eight_lines(string name, bit [18:0] first);
+    burst_c reads[8];
+    int requests_before[8];
+    foreach (reads[k]) begin
+      bit [18:0] line = first + 19'(k);
+      requests_before[k] = fill_count.exists(line) ? fill_count[line] : 0;
+      reads[k] = line_burst(name, line);
+      send(reads[k]);
+    end
+    drain();
+    foreach (reads[k]) begin
+      bit [18:0] line = first + 19'(k);
+      if (!fill_count.exists(line) || fill_count[line] != requests_before[k] + 1)
+        report_error($sformatf("%s: line 0x%05h was not requested from flash exactly once", name, line));
+      foreach (reads[k].resp_log[n])
+        if (reads[k].resp_log[n] != RESP_OKAY)
+          report_error($sformatf("%s: %s beat %0d returned %0d, expected OKAY", name, reads[k].describe(), n,
+                                 reads[k].resp_log[n]));
+    end
+  endtask
+
+  // Keys and ENABLE, clk_apb stopped, a core reset of 4 cycles, and eight lines read while the core
+  // enables again. Their flash contents change delay cycles later, and INVALIDATE is the first transfer
+  // when clk_apb restarts. It must end at the 4th edge, leave INVALIDATING set, and the eight lines must
+  // then come from flash again with the new contents.
+  task automatic invalidate_stopped_clock(bit early, int delay, real phase_ns);
+    bit [18:0] first = fresh_line();
+    string setup = "after";
+    bit [31:0] data;
+    int end_edge;
+
+    if (early)
+      setup = "before";
+    disable_core();
+    key1_now = random_key();
+    key2_now = random_key();
+    enable_with(key1_now, key2_now);
+    drain();
+    stop_apb_clock();
+
+    wait_core(10);
+    #(0.3 * core_period);
+    pulse_core_reset(4.0);
+    read_eight_lines("read during the re-enable, clk_apb stopped", first);
+    wait_core(delay);
+    epoch++;
+
+    invalidate_at_restart(early, phase_ns, end_edge);
+    $display("NOTE INVALIDATE at the clk_apb restart: setup %s the first edge, taken at edge %0d", setup, end_edge);
+    if (end_edge != 4)
+      report_error($sformatf("INVALIDATE at the clk_apb restart (setup %s the first edge): ended at edge %0d, expected 4",
+                             setup, end_edge));
+    reg_read(REG_STATUS, data);
+    if (!data[1])
+      report_error($sformatf("INVALIDATE at the clk_apb restart: STATUS read 0x%08h right after it, expected INVALIDATING set",
+                             data));
+    wait_invalidated();
+    read_eight_lines("read after INVALIDATE at the clk_apb restart", first);
+  endtask
+
+  // Setup before and after the first edge, with the first clk_apb edge at several points of clk_core
+  task automatic test_invalidate_restart();
+    flash_fixed(6, 7, 8, 9);
+    rready_percent = 100;
+    invalidate_stopped_clock(1'b1, 50, 0.4);
+    invalidate_stopped_clock(1'b1, 700, 2.9);
+    invalidate_stopped_clock(1'b1, 2000, 5.3);
+    invalidate_stopped_clock(1'b0, 50, 1.7);
+    invalidate_stopped_clock(1'b0, 400, 6.2);
   endtask
 
   // Registers
@@ -2803,6 +3017,8 @@ module yarra_xip_tb;
         test_core_reset_reads();
         drain();
         test_invalidate_resets();
+        drain();
+        test_invalidate_restart();
       end
       "sweep": test_sweep();
       "apb": begin
