@@ -289,8 +289,8 @@ itself, and reads accepted meanwhile wait for it. If ENABLE is clear, they are a
 An APB reset alone clears CTRL, the keys and the APB side of every crossing. The core sees ENABLE fall and
 disables as if software had cleared it. Software must therefore load the keys again after an APB reset. Either
 reset alone also clears a pending INVALIDATE in both domains, because the next enable empties the cache anyway.
-Every INVALIDATE write that completes runs, one started during a core reset too. The interface document,
-section Clocks and resets, gives the exact behaviour.
+An INVALIDATE written during a core reset waits for its end and then runs. The interface document, section
+Clocks and resets, gives the exact behaviour.
 
 Port budgets and loads
 ----------------------

@@ -45,7 +45,9 @@ to CTRL with INVALIDATE set waits with ``apb_pready`` low while that side is hel
 and after it until its access phase can end at the fourth ``clk_apb`` edge after ``rst_core_n`` rises, whether
 ``clk_apb`` ran during the reset or was stopped. It then completes and runs like any other INVALIDATE. Every
 other APB access keeps its timing during and after a core reset. A master that writes INVALIDATE while the core
-is held in reset therefore holds the APB bus until the reset ends.
+is held in reset therefore holds the APB bus until the reset ends. A write whose access phase has already begun
+with ``apb_pready`` high when the core reset is asserted completes and has no effect. No line cached before the
+reset is returned after it anyway, because the enable that follows writes every tag invalid.
 
 A core reset alone clears the fill buffers, the AR and R queues and the LRU state, and abandons flash requests in
 flight. The flash controller and the bus matrix port must therefore be reset together with the core. The tags are

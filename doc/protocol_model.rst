@@ -340,8 +340,8 @@ the models and must be carried into the specification and the RTL.
    models release both sides at the end of a reset in one step. In the RTL
    only ``clk_apb`` edges release the APB side after a core reset, so a
    write that sets INVALIDATE waits with PREADY low until they have, and
-   every INVALIDATE write that completes toggles the request, as in the
-   models. Where the models abandon a running walk, the RTL starts
+   every INVALIDATE write that completes after the reset toggles the
+   request, as in the models. Where the models abandon a running walk, the RTL starts
    its wait and walk again after an APB reset, which only adds a walk
    before the disable that the reset causes. The bench run ``review``
    replays the counterexample (APB reset right after an INVALIDATE, then
