@@ -7,9 +7,9 @@ or west edge, the supplies are TopMetal1 stripes, and everything on TopMetal2 be
 ports and registers do is specified in the interface document. Measured figures below name the run that
 measured them, and the record of that run has the detail.
 
-Run R23 built both revisions of release 1.4 from an empty build folder and signed both off. The views of
-release 1.4 come from R23's build. The ECO revision is built on the base's routed database by the same flow (see ECO revision
-below).
+Run R24 built both revisions of release 1.4 from an empty build folder and signed both off. The views of
+release 1.4 come from R24's build. The ECO revision is built on the base's routed database by the same flow
+(see ECO revision below).
 
 Outline and pins
 ----------------
@@ -152,7 +152,7 @@ sg13g2_tielo alone and is constant. ``make handoff-check`` computes every pin's 
 database and compares them with the LEF.
 
 The block carries no metal fill, and the sign-off's DRC leaves out the density rules. The kit's density rules,
-run on the base GDS of run R23 with ``make density``, find every layer below its minimum and none above its
+run on the base GDS of run R24 with ``make density``, find every layer below its minimum and none above its
 maximum, so the chip's fill must cover the block's outline as well:
 
 .. list-table::
@@ -163,7 +163,7 @@ maximum, so the chip's fill must cover the block's outline as well:
      - Kit's range
      - 800 x 800 um windows below 25%
    * - Activ
-     - 30.8%
+     - 30.9%
      - 35% to 55%
      -
    * - GatPoly
@@ -171,23 +171,23 @@ maximum, so the chip's fill must cover the block's outline as well:
      - at least 15%
      -
    * - Metal1
-     - 26.9%
+     - 27.0%
      - 35% to 60%
-     - 3
+     - 2
    * - Metal2
-     - 17.5%
+     - 17.6%
      - 35% to 60%
      - 15
    * - Metal3
-     - 23.2%
+     - 22.9%
      - 35% to 60%
-     - 7
+     - 8
    * - Metal4
-     - 16.6%
+     - 16.9%
      - 35% to 60%
      - 12
    * - Metal5
-     - 13.6%
+     - 13.9%
      - 35% to 60%
      - 15
    * - TopMetal1
@@ -437,8 +437,8 @@ folder.
 
 The base revision's views are written from ``build/yarra_xip/6_final.odb`` and its GDS, and the ECO revision's
 from ``build/eco/yarra_xip/6_eco.odb``, which ``make eco-gds`` builds on the base's routed database. The views
-of release 1.4 come from the build of run R23. Where that database is missing, ``make handoff``
-stops at the revision with a message naming the file.
+of release 1.4 come from the build of run R24. Where that database is missing, ``make handoff`` stops at the
+revision with a message naming the file.
 
 Some figures in the views are estimates, and the timing models leave some things out:
 
@@ -480,13 +480,10 @@ Its seven new flops (PLAIN_BOOT and its read-back flop on ``clk_apb``, the core'
 each of the four fill-buffer entries on ``clk_core``) hang on existing clock leaves and join existing scan
 chains of their own clock. Chain 8 therefore has two flops more than in the base, and the ``clk_core`` chains
 five more between them. The ECO revision has its own sign-off configuration with the same locked limits, and
-run R23 signed it off on a routed database that the flow built with ``make eco-gds``.
+run R24 signed it off on a routed database that the flow built with ``make eco-gds``.
 
-Two things differ for the chip beyond the register. Port ``apb_pwdata[2]`` drives two input buffers in the ECO
-revision, because the port's own buffer already drove the fanout limit of eight loads when the new logic needed
-the bit. Its pin capacitance is therefore one buffer input higher, as the ECO revision's Liberty models show.
-The clock tree's cells, pins and wiring are frozen. The ECO's routing holds the wiring of every clock net as the
-base has it, and only the seven leaves that take the new flops are routed again (runs R16 to R23). Signal wiring
+Beyond the register, the chip sees one difference, in the wiring. The clock tree's cells, pins and wiring are frozen. The ECO's routing holds the wiring of every clock net as the
+base has it, and only the seven leaves that take the new flops are routed again (runs R16 to R24). Signal wiring
 near the patch is routed again as well, so chip timing must use the ECO revision's SPEF and models, not the base's.
 After its routing, the ECO revision's timing repair (stage 7_3_repair) reads setup, hold, transition and
 capacitance on sign-off's extraction and repairs the misses on the nets that the ECO changed or rerouted, and

@@ -228,3 +228,13 @@ built. Hold, overflow and DRC count are given once the flow reaches the stage th
      - 0
      - 52,662 (base)
      - 60.0% (base)
+   * - R24 release 1.4: the four control mends, both revisions from an empty build folder (r24_release_1_4.rst)
+     - 6ca30bf
+     - both: whole sign-off run (SIGNOFF PASS), release bars, own checks, views
+     - +0.308 (base), +0.312 (ECO)
+     - 0
+     - +0.024 (base), +0.024 (ECO)
+     - 0
+     - 0
+     - 53,335 (base), 53,661 (ECO)
+     - 60.3% (base), 60.5% (ECO)
