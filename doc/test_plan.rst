@@ -338,7 +338,7 @@ Coverage and mutants
 --------------------
 
 The sign-off ``coverage`` and ``mutants`` checks run every bench run on the RTL. Their results on the present
-bench are below.
+bench (run R24) are below.
 
 .. list-table::
    :header-rows: 1
@@ -347,10 +347,10 @@ bench are below.
      - Result
      - Bar
    * - Line coverage
-     - 862 of 869 (99.2%)
+     - 890 of 897 (99.2%)
      - 90%
    * - Branch coverage
-     - 370 of 375 (98.7%)
+     - 385 of 390 (98.7%)
      - 90%
    * - Mutants, all modules (default seed)
      - 29 of 30 caught
